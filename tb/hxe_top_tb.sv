@@ -1454,6 +1454,14 @@ module hxe_top_tb;
     watch_peak = 0;
     silent_neighbors = 0;
     reset_edges = 0;
+    // The resets rise at time 0 and fall 50 ps later, ahead of the first clock edge at 100 ps or later. The
+    // falling edge clears the asynchronous reset synchronizers from any start state, as a level does in
+    // silicon; a reset held low from time 0 gives a simulator no edge to act on.
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    for (int f = 0; f < FACES; f++)
+      link_rst_n[f] = 1'b1;
+    #0.05;
     rst_n = 1'b0;
     presetn = 1'b0;
     for (int f = 0; f < FACES; f++) begin
