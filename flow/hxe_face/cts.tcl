@@ -95,7 +95,9 @@ report_clock_skew -hold
 # The flow adds 20 ps of hold margin at the macros, whose 50 ps hold time comes from a typical-only view.
 set_clock_uncertainty -hold 28 [get_pins u_slab.*.u_macro/clk]
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Every input port register needs about 50 ps of hold at FF against a budget that starts at the mean clock
+# arrival, which took 4,674 buffers after the RTL's last edits (20% of the cells, the earlier cap).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 35
 detailed_placement
 check_placement
 estimate_parasitics -placement
