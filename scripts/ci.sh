@@ -20,9 +20,9 @@ step() {
 }
 
 # FUNCTION AND MUTANTS, in the background
-step signoff_face_function signoff run -j 3 signoff/hxe_face.toml --only lock,design,bench,mutants --out build/ci/signoff_face &
+step signoff_face_function signoff run -j 3 signoff/hxe_face.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_face &
 face_group=$!
-step signoff_top_function signoff run -j 3 signoff/hxe_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top &
+step signoff_top_function signoff run -j 3 signoff/hxe_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top &
 top_group=$!
 
 # MODEL
