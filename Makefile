@@ -8,6 +8,18 @@ OPENROAD := openroad -threads $(THREADS) -no_init -exit
 .PHONY: all
 all: face-place
 
+# CONTENT STAMPS
+# Stages depend on stamps of their source files, and a stamp's date moves only when its file's content
+# changes, so a fresh checkout keeps the results that build/ already holds.
+STAMPS := build/stamps
+stamps = $(foreach file,$(1),$(STAMPS)/$(file).md5)
+
+$(STAMPS)/%.md5: %
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< >$@
+
+.PRECIOUS: $(STAMPS)/%.md5
+
 # FACE PARTITION
 FACE := build/hxe_face
 FACE_FLOW := flow/hxe_face
@@ -27,40 +39,40 @@ FACE_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
-$(FACE)/synth/1_synth.v: $(FACE_RTL) $(FACE_FLOW)/rtl.files $(FACE_FLOW)/config.mk $(FACE_FLOW)/flow.sdc $(FACE_FLOW)/face.sdc
+$(FACE)/synth/1_synth.v: $(call stamps,$(FACE_RTL)) $(call stamps,$(FACE_FLOW)/rtl.files) $(call stamps,$(FACE_FLOW)/config.mk) $(call stamps,$(FACE_FLOW)/flow.sdc) $(call stamps,$(FACE_FLOW)/face.sdc)
 	$(FACE_ORFS) $(CURDIR)/$(FACE)/synth/1_2_yosys.v
 	cp $(FACE)/synth/1_2_yosys.v $@
 
-$(FACE)/2_floorplan.odb: $(FACE)/synth/1_synth.v $(FACE_FLOW)/floorplan.tcl $(FACE_SETUP)
+$(FACE)/2_floorplan.odb: $(FACE)/synth/1_synth.v $(call stamps,$(FACE_FLOW)/floorplan.tcl) $(call stamps,$(FACE_SETUP))
 	@mkdir -p $(FACE)/logs
 	$(OPENROAD) $(FACE_FLOW)/floorplan.tcl 2>&1 | tee $(FACE)/logs/2_floorplan.log
 
-$(FACE)/3_pdn.odb: $(FACE)/2_floorplan.odb $(FACE_FLOW)/pdn.tcl
+$(FACE)/3_pdn.odb: $(FACE)/2_floorplan.odb $(call stamps,$(FACE_FLOW)/pdn.tcl)
 	$(OPENROAD) $(FACE_FLOW)/pdn.tcl 2>&1 | tee $(FACE)/logs/3_pdn.log
 
-$(FACE)/4_scan.odb: $(FACE)/3_pdn.odb $(FACE_FLOW)/scan.tcl
+$(FACE)/4_scan.odb: $(FACE)/3_pdn.odb $(call stamps,$(FACE_FLOW)/scan.tcl)
 	$(OPENROAD) $(FACE_FLOW)/scan.tcl 2>&1 | tee $(FACE)/logs/4_scan.log
 
-$(FACE)/5_place.odb: $(FACE)/4_scan.odb $(FACE_FLOW)/place.tcl
+$(FACE)/5_place.odb: $(FACE)/4_scan.odb $(call stamps,$(FACE_FLOW)/place.tcl)
 	$(OPENROAD) $(FACE_FLOW)/place.tcl 2>&1 | tee $(FACE)/logs/5_place.log
 
-$(FACE)/6_repair.odb: $(FACE)/5_place.odb $(FACE_FLOW)/repair.tcl
+$(FACE)/6_repair.odb: $(FACE)/5_place.odb $(call stamps,$(FACE_FLOW)/repair.tcl)
 	$(OPENROAD) $(FACE_FLOW)/repair.tcl 2>&1 | tee $(FACE)/logs/6_repair.log
 
-$(FACE)/7_cts.odb: $(FACE)/6_repair.odb $(FACE_FLOW)/cts.tcl
+$(FACE)/7_cts.odb: $(FACE)/6_repair.odb $(call stamps,$(FACE_FLOW)/cts.tcl)
 	$(OPENROAD) $(FACE_FLOW)/cts.tcl 2>&1 | tee $(FACE)/logs/7_cts.log
 
-$(FACE)/8_global_route.odb: $(FACE)/7_cts.odb $(FACE_FLOW)/global_route.tcl
+$(FACE)/8_global_route.odb: $(FACE)/7_cts.odb $(call stamps,$(FACE_FLOW)/global_route.tcl)
 	$(OPENROAD) $(FACE_FLOW)/global_route.tcl 2>&1 | tee $(FACE)/logs/8_global_route.log
 
-$(FACE)/8_route.odb: $(FACE)/8_global_route.odb $(FACE_FLOW)/route.tcl
+$(FACE)/8_route.odb: $(FACE)/8_global_route.odb $(call stamps,$(FACE_FLOW)/route.tcl)
 	$(OPENROAD) $(FACE_FLOW)/route.tcl 2>&1 | tee $(FACE)/logs/8_route.log
 
-$(FACE)/8_route.spef: $(FACE)/8_route.odb $(FACE_FLOW)/extract.tcl
+$(FACE)/8_route.spef: $(FACE)/8_route.odb $(call stamps,$(FACE_FLOW)/extract.tcl)
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) $(FACE_FLOW)/extract.tcl 2>&1 | tee $(FACE)/logs/8_extract.log
 
 # The ECO stage repairs what extraction shows on the routed database, or passes it on unchanged.
-$(FACE)/9_final.odb: $(FACE)/8_route.odb $(FACE)/8_route.spef $(FACE_FLOW)/eco.tcl
+$(FACE)/9_final.odb: $(FACE)/8_route.odb $(FACE)/8_route.spef $(call stamps,$(FACE_FLOW)/eco.tcl)
 	$(OPENROAD) $(FACE_FLOW)/eco.tcl 2>&1 | tee $(FACE)/logs/9_eco.log
 
 $(FACE)/final/final.odb: $(FACE)/9_final.odb
@@ -86,11 +98,11 @@ $(FACE)/final/final.gds: $(FACE)/final/final.odb
 	! grep -q "WARN.*[Vv]ia\|ERROR" $(FACE)/logs/9_gds.log
 
 # Hand-off views come from the final database, one session a corner, with its extracted parasitics.
-$(FACE)/views/hxe_face.spef: $(FACE)/final/final.odb $(FACE_FLOW)/extract.tcl
+$(FACE)/views/hxe_face.spef: $(FACE)/final/final.odb $(call stamps,$(FACE_FLOW)/extract.tcl)
 	@mkdir -p $(FACE)/views
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) $(FACE_FLOW)/extract.tcl 2>&1 | tee $(FACE)/logs/10_extract.log
 
-$(FACE)/views/hxe_face_%.lib: $(FACE)/final/final.odb $(FACE)/views/hxe_face.spef $(FACE_FLOW)/views.tcl $(FACE_FLOW)/views.sdc
+$(FACE)/views/hxe_face_%.lib: $(FACE)/final/final.odb $(FACE)/views/hxe_face.spef $(call stamps,$(FACE_FLOW)/views.tcl) $(call stamps,$(FACE_FLOW)/views.sdc)
 	VIEW_CORNER=$* $(OPENROAD) $(FACE_FLOW)/views.tcl 2>&1 | tee $(FACE)/logs/10_views_$*.log
 
 $(FACE)/views/hxe_face.lef $(FACE)/views/hxe_face.v $(FACE)/views/hxe_face.sdc: $(FACE)/views/hxe_face_slow.lib
@@ -131,7 +143,7 @@ face-report: $(FACE)/6_repair.odb
 	sed -n '/Final congestion report/,/^Total/p' $(FACE)/logs/congestion.log
 
 # FACE PICTURE
-runs/hxe_face_placed.png: $(FACE)/6_repair.odb $(FACE_FLOW)/image.tcl scripts/layout_image.py
+runs/hxe_face_placed.png: $(FACE)/6_repair.odb $(call stamps,$(FACE_FLOW)/image.tcl) $(call stamps,scripts/layout_image.py)
 	@mkdir -p $(FACE)/images
 	IMAGE_STAGE=6_repair $(OPENROAD) $(FACE_FLOW)/image.tcl > $(FACE)/logs/image.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(FACE)/images/6_repair.boxes $@
@@ -175,7 +187,14 @@ signoff-face:
 signoff-top:
 	$(SIGNOFF) signoff/hxe_top.toml --out build/signoff/hxe_top
 
-signoff: signoff-face signoff-top
+# The whole sign-off: both levels built to GDS, the command at each level and every own check. A failing
+# part leaves the rest to run, and the target fails at the end.
+signoff: face-handoff top-final top-gds
+	status=0; \
+	$(SIGNOFF) signoff/hxe_face.toml --out build/signoff/hxe_face || status=1; \
+	$(SIGNOFF) signoff/hxe_top.toml --out build/signoff/hxe_top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # LANDING CHECKS
 .PHONY: ci
