@@ -1,6 +1,14 @@
 include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.bumps.toml"]
 design = "designs/hxe_top.json"
 
+# POWER
+# The window is the workload's peak stretch, two faces streaming, as the bench marks it. Each macro's
+# Liberty power at full duty is 2.69 mW (1.345 pJ a clock edge at 1 GHz), topped up to the specified
+# 3.5 mW.
+power.from_ns = "peak_start_ns"
+power.to_ns = "peak_end_ns"
+power.macro_mw.fakeram_256x128 = 0.81
+
 [files]
 synth = "build/hxe_top/synth/1_synth.v"
 odb = "build/hxe_top/final/final.odb"
@@ -22,6 +30,13 @@ name = "hxe_face"
 lef = "build/hxe_face/views/hxe_face.lef"
 gds = "build/hxe_face/final/final.gds"
 lib = { slow = "build/hxe_face/views/hxe_face_slow.lib", typical = "build/hxe_face/views/hxe_face_typical.lib", fast = "build/hxe_face/views/hxe_face_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops after synthesis and stitched by location into chains 36 to 43, one clock a chain; chains 0 to 35 run through the partitions, whose flops are inserted in their own layout"
 
 # PORT BUDGETS BEYOND THE LIMITS
 # Scan pins carry no function-mode data. They stand at the east end, up to

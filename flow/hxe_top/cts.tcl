@@ -1,13 +1,16 @@
 source $::env(HXE_TOP_FLOW)/libraries.tcl
-read_db $::env(TOP_RESULTS)/3_2_place.odb
+read_db $::env(TOP_RESULTS)/3_3_strips.odb
 set sdc $::env(HXE_TOP_FLOW)/func.sdc
 read_sdc $sdc
+# scan_en stays free in the flow, so that the chains' shift paths get hold repair (see place.tcl).
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M6
 
 set block [ord::get_db_block]
 set buffer BUFx12_ASAP7_75t_L
+set trunk_buffer BUFx16f_ASAP7_75t_L
 
 # CLOCK WIRES
 # The platform's clock estimate is 51 ohm/um; the tree is routed on M4 to M6, and M5 has 19.
@@ -75,12 +78,15 @@ set target [expr {[register_mean] - $insertion}]
 puts [format "PARTITION TARGET insertion %.1f ps, pin arrival %.1f ps at SS" $insertion $target]
 
 # PARTITION TRUNK
-# The partitions' clock pins face the spine at three columns. A trunk of BUFx12 runs along the spine's
-# middle from the port, with a buffer at most every 160 um, and each column branches north and south
-# to its pins.
-proc place_buffer {name driver x y} {
+# The partitions' clock pins face the spine at three columns. A trunk of BUFx16f runs along the spine's
+# middle from the port, with a buffer at most every 50 um, and each column branches north and south
+# to its pins. top-6 had a buffer every 160 um, which took 90 ps a column (151 um) at SS, brought the
+# farthest partitions' pins to 306 ps, and so delayed the register tree by six stages (136 ps) to meet them;
+# the deeper tree then cost the input ports' hold its 5% derate on every extra stage.
+proc place_buffer {name driver x y {master ""}} {
   global block buffer dbu
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+  if {$master eq ""} { set master $buffer }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
   [$inst findITerm A] connect $driver
@@ -97,7 +103,7 @@ foreach inst $partitions {
 }
 set trunk $root_net
 set trunk_x 2.0
-set step 160.0
+set step 50.0
 set index 0
 foreach x [lsort -integer [dict keys $columns]] {
   set column_x [expr {$x / double($dbu)}]
@@ -105,7 +111,7 @@ foreach x [lsort -integer [dict keys $columns]] {
   set start $trunk_x
   for {set segment 1} {$segment <= $segments} {incr segment} {
     set trunk_x [expr {$start + ($column_x - $start) * $segment / $segments}]
-    set trunk [place_buffer partition_trunk_[incr index] $trunk $trunk_x $spine_middle]
+    set trunk [place_buffer partition_trunk_[incr index] $trunk $trunk_x $spine_middle $trunk_buffer]
   }
   foreach entry [dict get $columns $x] {
     lassign $entry inst y
@@ -119,14 +125,16 @@ estimate_parasitics -placement
 
 # REGISTER TREE DELAY
 # The far partitions cannot reach their target along the trunk, so the register tree moves later by
-# BUFx12 stages at its root until the latest partition pin is on time.
+# BUFx12 stages at its root until the latest partition pin is on time, at most three stages. Each stage
+# adds its delay to every register's insertion and so to the 5% derate on every port path; top-7 took six
+# stages to a mean of 679 ps at SS. Past three, the far partitions are left late instead.
 set latest 0
 foreach inst $partitions {
   set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
 }
 set register_root $root_net
 set register_stages 0
-while {$latest > $target - 5} {
+while {$latest > $target - 5 && $register_stages < 3} {
   set tree_loads [lmap iterm [$register_root getITerms] {
     expr {[$iterm isInputSignal] && ![string match partition_trunk_* [[$iterm getInst] getName]] ? $iterm : [continue]}
   }]
@@ -180,16 +188,19 @@ write_db $::env(TOP_RESULTS)/4_1_cts_tree.odb
 # Port budgets count from the mean register arrival once the tree exists, so the SDC is read again.
 set ::clock_tree_built 1
 source $sdc
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # TIMING REPAIR
-# Hold is repaired with 15 ps to spare, because flat timing later reads hold inside a partition 4 to 6 ps
-# worse than its view does.
+# Hold is repaired with 20 ps to spare. Global route made the clock nets slower than the placement estimate
+# and took 1,919 endpoints of top-6 from a 15 ps margin to -44 ps at FF, and its incremental hold repair
+# then ran for 20 minutes without ending. Flat timing also reads hold inside a partition 4 to 6 ps worse
+# than its view does.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
 detailed_placement
 check_placement
 estimate_parasitics -placement

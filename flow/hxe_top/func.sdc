@@ -53,13 +53,17 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 
 # scan chains, whose pins at the east end lie up to 450 um from the
 # partitions' chain ends; nothing samples them in this mode, so the outside
-# keeps only 100 ps
+# keeps only 100 ps. Chain 36 holds the APB registers and counts from pclk.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max 100 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 100 $scan_outputs
 set_output_delay {*}$core -min 0 $scan_outputs
+set_input_delay {*}$apb -max 100 [get_ports {scan_in[36]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$apb -max 100 [get_ports {scan_out[36]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[36]}]
 
 # RESETS
 # rst_n and presetn assert asynchronously at the reset synchronizers and are

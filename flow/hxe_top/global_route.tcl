@@ -2,6 +2,8 @@ source $::env(HXE_TOP_FLOW)/libraries.tcl
 read_db $::env(TOP_RESULTS)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(HXE_TOP_FLOW)/func.sdc
+# scan_en stays free in the flow, so that the chains' shift paths get hold repair (see place.tcl).
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
@@ -22,7 +24,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing

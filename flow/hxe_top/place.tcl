@@ -1,5 +1,5 @@
 source $::env(HXE_TOP_FLOW)/libraries.tcl
-read_db $::env(TOP_RESULTS)/2_2_pdn.odb
+read_db $::env(TOP_RESULTS)/2_3_scan.odb
 read_sdc $::env(HXE_TOP_FLOW)/func.sdc
 source $platform/setRC.tcl
 
@@ -81,6 +81,10 @@ proc join_fence {group} {
 # density is kept well above that to hold each bus slice near its column.
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 
+# SCAN CHAINS
+source $::env(HXE_TOP_FLOW)/scan_stitch.tcl
+stitch_top_chains 36 43
+
 # PORT BUFFERS TO THEIR PINS
 # The placer pulls a port buffer toward its loads, which leaves the port's
 # weak outside driver on a long wire. Each buffer is moved next to its pin
@@ -120,6 +124,10 @@ detailed_placement
 write_db $::env(TOP_RESULTS)/3_1_global.odb
 
 # REPAIR
+# scan_en is left free from here on, so that its net to every SE pin gets a buffer tree for slew and load,
+# and so that the chains' shift paths get hold repair in the later stages. It has no input delay, so it is
+# not itself timed.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 # Repair aims 20 ps past zero, which the clock tree and routing will take.

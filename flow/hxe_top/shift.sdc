@@ -42,6 +42,11 @@ set_input_delay {*}$core -max 2500 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2500 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
+# Chain 36 holds the APB registers.
+set_input_delay {*}$apb -max 2500 [get_ports {scan_in[36]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$apb -max 2500 [get_ports {scan_out[36]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[36]}]
 
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]

@@ -23,7 +23,7 @@ top-synth: $(TOP_BUILD)/synth/1_synth.v
 # ORFS gets absolute paths.
 TOP_ORFS_BUILD = $(abspath $(TOP_BUILD))
 
-$(TOP_BUILD)/synth/1_synth.v: $(wildcard rtl/*.sv) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc
+$(TOP_BUILD)/synth/1_synth.v: $(call stamps,$(wildcard rtl/*.sv)) $(call stamps,$(TOP_FLOW)/config.mk) $(call stamps,$(TOP_FLOW)/func.sdc)
 	mkdir -p $(TOP_BUILD)/synth $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_FLOW))/config.mk HXE_ROOT=$(CURDIR) \
 	  RESULTS_DIR=$(TOP_ORFS_BUILD)/synth LOG_DIR=$(TOP_ORFS_BUILD)/logs \
@@ -35,12 +35,12 @@ $(TOP_BUILD)/synth/1_synth.v: $(wildcard rtl/*.sv) $(TOP_FLOW)/config.mk $(TOP_F
 # FLOORPLAN AND POWER GRID
 top-floorplan: $(TOP_BUILD)/2_2_pdn.odb
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(TOP_FLOW)/floorplan.tcl \
-    $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/func.sdc $(HXE_FACE_VIEWS)/hxe_face.lef $(HXE_FACE_VIEWS)/hxe_face_slow.lib
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(call stamps,$(TOP_FLOW)/floorplan.tcl) \
+    $(call stamps,$(TOP_FLOW)/libraries.tcl) $(call stamps,$(TOP_FLOW)/func.sdc) $(HXE_FACE_VIEWS)/hxe_face.lef $(HXE_FACE_VIEWS)/hxe_face_slow.lib
 	$(TOP_ENV) TOP_NETLIST=$< $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/logs/2_1_floorplan.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/2_1_floorplan.log; exit 1; }
 
-$(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb $(call stamps,$(TOP_FLOW)/pdn.tcl)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_BUILD)/logs/2_2_pdn.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/2_2_pdn.log; exit 1; }
 
@@ -49,29 +49,39 @@ top-bumps: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/bump_sources.tcl
 	$(TOP_ENV) BUMP_SOURCES=signoff/hxe_top.bumps.toml \
 	  $(TOP_OPENROAD) $(TOP_FLOW)/bump_sources.tcl
 
+# SCAN FLOPS
+$(TOP_BUILD)/2_3_scan.odb: $(TOP_BUILD)/2_2_pdn.odb $(call stamps,$(TOP_FLOW)/scan.tcl)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_BUILD)/logs/2_3_scan.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/2_3_scan.log; exit 1; }
+
 # PLACEMENT
 top-place: $(TOP_BUILD)/3_2_place.odb
 
-$(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/2_2_pdn.odb $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/2_3_scan.odb $(call stamps,$(TOP_FLOW)/place.tcl) $(call stamps,$(TOP_FLOW)/scan_stitch.tcl)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/3_place.log; exit 1; }
+
+# EDGE ROWS
+$(TOP_BUILD)/3_3_strips.odb: $(TOP_BUILD)/3_2_place.odb $(call stamps,$(TOP_FLOW)/strips.tcl)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/strips.tcl > $(TOP_BUILD)/logs/3_3_strips.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/3_3_strips.log; exit 1; }
 
 # CLOCK TREE
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_2_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_strips.odb $(call stamps,$(TOP_FLOW)/cts.tcl) $(call stamps,$(TOP_FLOW)/func.sdc) $(call stamps,$(TOP_FLOW)/shift.sdc)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/4_cts.log; exit 1; }
 
 # GLOBAL ROUTE
 top-global-route: $(TOP_BUILD)/5_global_route.odb
 
-$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/global_route.tcl
+$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_cts.odb $(call stamps,$(TOP_FLOW)/global_route.tcl)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/logs/5_global_route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/5_global_route.log; exit 1; }
 
 # PICTURE
-runs/hxe_top_placed.png: $(TOP_BUILD)/3_2_place.odb $(TOP_FLOW)/image.tcl scripts/layout_image.py
+runs/hxe_top_placed.png: $(TOP_BUILD)/3_2_place.odb $(call stamps,$(TOP_FLOW)/image.tcl) $(call stamps,scripts/layout_image.py)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(TOP_BUILD)/images/3_2_place.boxes $@
 
@@ -88,3 +98,62 @@ top-report: $(TOP_BUILD)/3_2_place.odb $(TOP_FLOW)/report.tcl $(TOP_FLOW)/conges
 	done
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/congestion.tcl > $(TOP_BUILD)/logs/3_congestion.log 2>&1
 	grep -A12 'Final congestion report' $(TOP_BUILD)/logs/3_congestion.log
+
+# DETAILED ROUTE AND FILL
+top-route: $(TOP_BUILD)/6_route.odb
+
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_global_route.odb $(call stamps,$(TOP_FLOW)/route.tcl)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/logs/6_route.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_route.log; exit 1; }
+
+$(TOP_BUILD)/6_route.spef: $(TOP_BUILD)/6_route.odb $(call stamps,$(TOP_FLOW)/extract.tcl)
+	$(TOP_ENV) EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/6_extract.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_extract.log; exit 1; }
+
+# ECO
+# Repairs what extraction shows on the routed database, or passes it on unchanged.
+$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(call stamps,$(TOP_FLOW)/eco.tcl)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/7_eco.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/7_eco.log; exit 1; }
+
+# FINAL VIEWS
+# The final netlist leaves out taps and fillers, which have no function.
+top-final: $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/hxe_top.v $(TOP_BUILD)/final/hxe_top.spef
+
+$(TOP_BUILD)/final/final.odb: $(TOP_BUILD)/7_final.odb
+	mkdir -p $(TOP_BUILD)/final
+	cp $(TOP_BUILD)/7_final.odb $@
+	cp $(TOP_BUILD)/7_final.def $(TOP_BUILD)/final/final.def
+
+$(TOP_BUILD)/final/hxe_top.v: $(TOP_BUILD)/final/final.odb $(call stamps,scripts/write_netlist.tcl)
+	CHECK_ODB=$< CHECK_NETLIST=$@ openroad -no_init -exit scripts/write_netlist.tcl > $(TOP_BUILD)/logs/8_netlist.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/8_netlist.log; exit 1; }
+
+$(TOP_BUILD)/final/hxe_top.spef: $(TOP_BUILD)/final/final.odb $(call stamps,$(TOP_FLOW)/extract.tcl)
+	$(TOP_ENV) EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/8_extract.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/8_extract.log; exit 1; }
+
+# GDS
+# The partitions' layout comes from their own GDS; the fakeram inside them has no layout and stays an
+# empty cell. The stream reads the DEF with a run-time copy of the platform's layer map, whose LEF paths
+# count from the DEF's folder.
+HXE_FACE_GDS ?= build/hxe_face/final/final.gds
+TOP_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(HXE_FACE_VIEWS)/hxe_face.lef
+TOP_GDS_CELLS := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(HXE_FACE_GDS)
+
+top-gds: $(TOP_BUILD)/final/final.gds
+
+$(TOP_BUILD)/final/final.gds: $(TOP_BUILD)/final/final.odb $(HXE_FACE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/final/klayout.lyt --lef-files $(abspath $(TOP_LEFS)) --reference-dir $(TOP_BUILD)/final
+	GDS_ALLOW_EMPTY=fakeram_256x128 klayout -zz -rd design_name=hxe_top -rd in_def=$(TOP_BUILD)/final/final.def \
+	  -rd in_files="$(abspath $(TOP_GDS_CELLS))" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/8_gds.log 2>&1
+	! grep -q "WARN.*[Vv]ia\|ERROR" $(TOP_BUILD)/logs/8_gds.log
+
+.PHONY: top-route top-final top-gds

@@ -1,0 +1,22 @@
+source $::env(HXE_TOP_FLOW)/libraries.tcl
+read_db $::env(TOP_RESULTS)/5_global_route.odb
+file mkdir $::env(TOP_RESULTS)/reports
+
+# LAYERS
+set_routing_layers -signal M2-M7 -clock M4-M6
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(TOP_RESULTS)/reports/6_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+write_db $::env(TOP_RESULTS)/6_detail_route.odb
+
+# FILL
+# Plain fillers only, since decap cells placed after routing can break spacing to the wires. Each Vt has
+# fillers of its own, because the implant layers must continue along a row.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
+global_connect
+
+# The database and the DEF are written before any extraction, which drops the router's patches.
+write_db $::env(TOP_RESULTS)/6_route.odb
+write_def $::env(TOP_RESULTS)/6_route.def
