@@ -1,6 +1,14 @@
 include = "signoff/hxe_face.limits.toml"
 design = "designs/hxe_face.json"
 
+# POWER
+# The window is the workload's peak stretch, two faces streaming, as the bench marks it. Each macro's
+# Liberty power at full duty is 2.69 mW (1.345 pJ a clock edge at 1 GHz), topped up to the specified
+# 3.5 mW.
+power.from_ns = "peak_start_ns"
+power.to_ns = "peak_end_ns"
+power.macro_mw.fakeram_256x128 = 0.81
+
 [files]
 synth = "build/hxe_face/synth/1_synth.v"
 odb = "build/hxe_face/final/final.odb"
