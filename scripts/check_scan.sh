@@ -12,6 +12,12 @@ fail() {
   exit 1
 }
 
+# PARTITION_CHAINS (NAME=chains.txt of the partition's own run) and PARTITION_NETLISTS let a top's chains pass
+# through its hardened partitions.
+for netlist_file in ${PARTITION_NETLISTS:-}; do
+  [ -f "$netlist_file" ] || fail "no partition netlist at $netlist_file"
+done
+
 for tool in openroad iverilog vvp tclsh; do
   command -v "$tool" >/dev/null || fail "missing tool: $tool"
 done
@@ -37,7 +43,7 @@ fi
 tclsh scripts/cell_models.tcl "$out/cells.v" || fail "cell models not written"
 log=$out/shift.log
 if ! iverilog -g2012 "${defines[@]}" -s scan_tb -o "$out/shift.vvp" \
-    tests/cases/scan_tb.sv "$netlist" "$out/cells.v" tests/cases/fakeram_256x128.v >"$log" 2>&1; then
+    tests/cases/scan_tb.sv "$netlist" ${PARTITION_NETLISTS:-} "$out/cells.v" tests/cases/fakeram_256x128.v >"$log" 2>&1; then
   grep -E 'error' "$log" | head -20
   fail "Icarus could not build the shift simulation, see $log"
 fi

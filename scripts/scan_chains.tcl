@@ -10,6 +10,26 @@ if {![file exists $::env(CHECK_ODB)]} {
 }
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
+
+# PARTITIONS
+# PARTITION_CHAINS names, for each hardened block, the chains.txt of its own trace (NAME=FILE, space apart).
+set ::partition_chains [dict create]
+if {[info exists ::env(PARTITION_CHAINS)]} {
+  foreach entry $::env(PARTITION_CHAINS) {
+    lassign [split $entry =] name path
+    if {![file exists $path]} {
+      fail "no chain list for $name at $path"
+    }
+    set file [open $path]
+    foreach line [split [string trim [read $file]] \n] {
+      if {![regexp {^(\d+) (\d+) ([01])$} $line -> inner length invert]} {
+        fail "unparsed line in $path: $line"
+      }
+      dict set ::partition_chains $name $inner [list $length $invert]
+    }
+    close $file
+  }
+}
 set out $::env(CHECK_OUT)
 file mkdir $out
 
@@ -42,6 +62,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set net [$output getNet]
   set cells {}
   set inverters 0
+  set partition_flops 0
+  set partitions {}
   while 1 {
     set port ""
     foreach bterm [$net getBTerms] {
@@ -66,6 +88,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      # A partition's chain, whose length and inversion its own trace gave
+      if {![regexp {^scan_out\[(\d+)\]$} [[$driver getMTerm] getName] -> inner]} {
+        fail "chain $chain passes through [$inst getName] at [[$driver getMTerm] getName]"
+      }
+      if {![dict exists $::partition_chains $master $inner]} {
+        fail "chain $chain passes through [$inst getName] ($master), whose chain $inner is not in PARTITION_CHAINS"
+      }
+      lassign [dict get $::partition_chains $master $inner] inner_length inner_invert
+      incr partition_flops $inner_length
+      incr inverters $inner_invert
+      lappend partitions "[$inst getName]:$inner"
+      set net [[$inst findITerm "scan_in\[$inner\]"] getNet]
+      if {$net eq "NULL"} {
+        fail "chain $chain is broken: [$inst getName]/scan_in\[$inner\] is unconnected"
+      }
+      continue
+    }
     if {[string match SDFH* $master]} {
       if {[dict exists $seen [$inst getName]]} {
         fail "flop [$inst getName] is on chain $chain and chain [dict get $seen [$inst getName]]"
@@ -86,16 +126,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       fail "chain $chain is broken: [$inst getName]/$input is unconnected"
     }
   }
-  set length [llength $cells]
-  set invert [expr {($length + $inverters) % 2}]
+  set length [expr {[llength $cells] + $partition_flops}]
+  set invert [expr {([llength $cells] + $inverters) % 2}]
   puts $summary "$chain $length $invert"
   set index 0
   foreach cell [lreverse $cells] {
     puts $order "$chain $index [string map {\\ {}} $cell]"
     incr index
   }
-  puts [format "chain %d: %d flops, %d inverters, %s" $chain $length $inverters \
-    [expr {$invert ? "inverting" : "not inverting"}]]
+  puts [format "chain %d: %d flops, %d inverters, %s%s" $chain $length $inverters \
+    [expr {$invert ? "inverting" : "not inverting"}] [expr {[llength $partitions] ? ", through $partitions" : ""}]]
 }
 close $summary
 close $order
