@@ -1,6 +1,6 @@
 CHECKS := build/checks
-CHECK_FACE_ODB ?= build/hxe_face/6_repair.odb
-CHECK_TOP_ODB ?= build/hxe_top/3_2_place.odb
+CHECK_FACE_ODB ?= build/hxe_face/final/final.odb
+CHECK_TOP_ODB ?= build/hxe_top/final/final.odb
 CHECK_OPENROAD := openroad -threads 2 -no_init -exit
 
 SLVT_LIMIT ?= 32
@@ -8,10 +8,11 @@ UTILIZATION_LOW ?= 51
 UTILIZATION_HIGH ?= 55
 CHANNEL_LIMIT ?= 12
 
-# The checks read the databases named above, the placed ones today and the final ones later. They have no
+# The checks read the final databases unless told otherwise. They have no
 # prerequisites, so that a check never rebuilds a level on its way; a missing database fails it.
-.PHONY: checks check-xprop check-scan check-slvt check-utilization check-channels
-checks: check-xprop check-scan check-slvt check-utilization check-channels
+.PHONY: checks check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir \
+  check-flat-timing
+checks: check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir check-flat-timing
 
 check-xprop:
 	@mkdir -p $(CHECKS)/xprop
@@ -26,6 +27,11 @@ check-xprop:
 check-scan:
 	@mkdir -p $(CHECKS)
 	scripts/check_scan.sh $(CHECKS)/scan $(CHECK_FACE_ODB) $(SCAN_NETLIST) 2>&1 | tee $(CHECKS)/scan.log
+
+# The top's chains 0 to 35 run through the partitions, whose own trace and netlist come from check-scan.
+check-scan-top: check-scan
+	PARTITION_CHAINS=hxe_face=$(CHECKS)/scan/chains.txt PARTITION_NETLISTS=$(CHECKS)/scan/netlist.v \
+	  scripts/check_scan.sh $(CHECKS)/scan_top $(CHECK_TOP_ODB) 2>&1 | tee $(CHECKS)/scan_top.log
 
 check-slvt:
 	@mkdir -p $(CHECKS)
@@ -44,3 +50,19 @@ check-channels:
 	@mkdir -p $(CHECKS)
 	CHECK_ODB=$(CHECK_TOP_ODB) CHECK_LIMIT=$(CHANNEL_LIMIT) $(CHECK_OPENROAD) scripts/check_channels.tcl 2>&1 \
 	  | grep -E '^(spine|channel|PASS|FAIL|Error)' | tee $(CHECKS)/channels.log
+
+# IR AT 1.25 TIMES PEAK
+check-ir:
+	@mkdir -p $(CHECKS)
+	scripts/ir_peak.sh $(CHECKS)/ir $(CHECK_FACE_ODB) $(CHECK_TOP_ODB) signoff/hxe_top.bumps.toml 2>&1 \
+	  | tee $(CHECKS)/ir.log
+
+# FLAT TIMING
+# Both levels' final netlists, each partition copy's SPEF by -path, every corner and mode.
+FLAT_TOP_FINAL ?= build/hxe_top/final
+FLAT_FACE_VIEWS ?= build/hxe_face/views
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)
+	scripts/flat_timing.sh $(CHECKS)/flat_timing $(FLAT_TOP_FINAL)/hxe_top.v $(FLAT_TOP_FINAL)/hxe_top.spef \
+	  $(FLAT_FACE_VIEWS)/hxe_face.v $(FLAT_FACE_VIEWS)/hxe_face.spef 2>&1 | tee $(CHECKS)/flat_timing.log
