@@ -54,8 +54,8 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # scan chains, whose pins at the east end lie up to 450 um from the
 # partitions' chain ends; nothing samples them in this mode, so the outside
 # keeps only 100 ps. Chain 36 holds the APB registers and counts from pclk.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_inputs [get_ports [lsearch -all -inline -not [lmap port [get_ports {scan_in[*]}] {get_full_name $port}] {scan_in\[36\]}]]
+set scan_outputs [get_ports [lsearch -all -inline -not [lmap port [get_ports {scan_out[*]}] {get_full_name $port}] {scan_out\[36\]}]]
 set_input_delay {*}$core -max 100 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 100 $scan_outputs

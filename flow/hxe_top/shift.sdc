@@ -32,12 +32,14 @@ set apb [at_mean_arrival pclk]
 
 # Every data port is strobed by the tester at half the shift period.
 set core_inputs [get_ports {link_*_rx_data[*] link_*_rx_valid link_*_tx_credit
-                            grid_rd_req_ready grid_rd_data[*] grid_rd_valid grid_wr_ready
-                            scan_in[*]}]
+                            grid_rd_req_ready grid_rd_data[*] grid_rd_valid grid_wr_ready}]
+set core_inputs [concat $core_inputs \
+  [get_ports [lsearch -all -inline -not [lmap port [get_ports {scan_in[*]}] {get_full_name $port}] {scan_in\[36\]}]]]
 set core_outputs [get_ports {link_*_rx_credit link_*_tx_data[*] link_*_tx_valid
                              grid_rd_req_addr[*] grid_rd_req_valid grid_rd_ready
-                             grid_wr_addr[*] grid_wr_data[*] grid_wr_valid
-                             scan_out[*]}]
+                             grid_wr_addr[*] grid_wr_data[*] grid_wr_valid}]
+set core_outputs [concat $core_outputs \
+  [get_ports [lsearch -all -inline -not [lmap port [get_ports {scan_out[*]}] {get_full_name $port}] {scan_out\[36\]}]]]
 set_input_delay {*}$core -max 2500 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 2500 $core_outputs

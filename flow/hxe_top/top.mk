@@ -69,8 +69,13 @@ $(TOP_BUILD)/3_3_strips.odb: $(TOP_BUILD)/3_2_place.odb $(call stamps,$(TOP_FLOW
 # CLOCK TREE
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_3_strips.odb $(call stamps,$(TOP_FLOW)/cts.tcl) $(call stamps,$(TOP_FLOW)/func.sdc) $(call stamps,$(TOP_FLOW)/shift.sdc)
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1 \
+$(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/3_3_strips.odb $(call stamps,$(TOP_FLOW)/cts.tcl) $(call stamps,$(TOP_FLOW)/func.sdc)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/4_1_cts_tree.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/4_1_cts_tree.log; exit 1; }
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_cts_tree.odb $(call stamps,$(TOP_FLOW)/cts_repair.tcl) $(call stamps,$(TOP_FLOW)/func.sdc) \
+    $(call stamps,$(TOP_FLOW)/shift.sdc)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts_repair.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/4_cts.log; exit 1; }
 
 # GLOBAL ROUTE

@@ -1,0 +1,45 @@
+source $::env(HXE_TOP_FLOW)/libraries.tcl
+read_db $::env(TOP_RESULTS)/4_1_cts_tree.odb
+set sdc $::env(HXE_TOP_FLOW)/func.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+set_routing_layers -signal M2-M7 -clock M4-M6
+set_wire_rc -clock -layer M5
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean register arrival once the tree exists, so the SDC is read again.
+set ::clock_tree_built 1
+source $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# TIMING REPAIR
+# Hold is repaired with 20 ps to spare. Global route made the clock nets slower than the placement estimate
+# and took 1,919 endpoints of top-6 from a 15 ps margin to -44 ps at FF, and its incremental hold repair
+# then ran for 20 minutes without ending. Flat timing also reads hold inside a partition 4 to 6 ps worse
+# than its view does.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+detailed_placement
+check_placement
+estimate_parasitics -placement
+global_connect
+
+# REPORTS
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+write_db $::env(TOP_RESULTS)/4_cts.odb
+
+# SHIFT MODE
+read_sdc $::env(HXE_TOP_FLOW)/shift.sdc
+set_propagated_clock [all_clocks]
+puts "SHIFT"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
