@@ -152,7 +152,7 @@ layer direction  width       pitch            tracks    share
 ===== ========== =========== ================ ========= =============
 M1    vertical   0.018 um    rails, 0.54 um   cell rows rails only
 M2    horizontal 0.018 um    rails, 0.54 um   cell rows rails only
-M5    vertical   0.12 um     pair per 5.4 um  0.048 um  10 of 112, 9%
+M5    vertical   0.12 um     pair per 2.7 um  0.048 um  10 of 56, 18%
 M6    horizontal 0.288 um    pair per 5.4 um  0.064 um  13 of 84, 16%
 M7    vertical   0.544 um    pair per 10.8 um 0.064 um  22 of 169, 13%
 ===== ========== =========== ================ ========= =============
@@ -171,10 +171,19 @@ carries no partition signals, so its share costs nothing here.
 - The macros' supply pins are M4 rows across their whole width. The M5 straps
   pass over the macros (which block M1 to M4 only) and drop onto every M4 row
   that they cross.
+- The macro grid's halo is 0.54 um, inside the rows' 2.16 um keep-out, so the
+  rails of the last row beside a macro keep their vias to M5.
 
-The limit on static drop inside the partition is the specification's 0.8% of
-the supply. It is not measured yet: the drop needs the workload's activity
-and a routed layout.
+The M5 pitch was 5.4 um up to run face-6. The rows beside each macro end about
+2.3 um from it, under no strap, so a row's end could lie 4.5 um along its rail
+from the nearest via, and the 2.16 um macro-grid halo ended on the rail of the
+row below each macro and dropped that rail's vias. Face-6's sign-off run read
+its worst drop at clock buffers in exactly those places (0.96% on VDD, 0.83% on
+VSS against 0.8%). A trial solve of face-6's cells at about 32 mW, the macros
+at 3.5 mW each, gave 1.25% and 1.08% on the old grid and 0.62% and 0.44% on
+the present one. The limit on static drop inside the partition is the
+specification's 0.8% of the supply, and the sign-off figures of the routed
+layout are in the run records.
 
 Scan
 ----

@@ -240,10 +240,17 @@ Sign-off's checks of the bench at this commit, at the top and for the face
 ========== ============================= =============================
 check      hxe_top                       hxe_face
 ========== ============================= =============================
-coverage   99.0% of lines, 98.7% of      not run here
-           branches
+coverage   99.0% of lines, 98.7% of      99.2% of lines, 99.2% of
+           branches                      branches
 mutants    27 of 30, control 18 of 20    28 of 30, control 17 of 20
 ========== ============================= =============================
+
+Coverage runs in CI at both levels. The partition's two missed lines and one
+missed branch are in ``rtl/hxe_bist.sv``. In gate simulation (the partition's
+synthesized and final netlists inside the top's RTL) every run passes from
+three random starts and from all ones, since the bench gives the resets a
+falling edge 50 ps after time 0 (a reset held low from time 0 gave a random
+start no edge to act on).
 
 The top's survivors were a clock-gate enable held open (power only), a reset
 synchronizer stage stuck at 1, a zn transmit block term and a zn disabled-face
