@@ -62,7 +62,11 @@ partition's width at half its pitch, since the spine's signals hardly use M7. V6
 
 The strips of link port buffers along the north and south die edges have M1
 and M2 rails only, tied to each M9 strap that crosses them by a stacked via
-from M2 to M9.
+from M2 to M9. The rail 0.27 um from the die edge gets such a stack under only
+9 of the 45 straps that cross it, so the row on that rail holds no cells: the
+flow removes it, with its taps, after placement and legalizes its cells into
+the next row (``flow/hxe_top/strips.tcl``). Our own drop check on the placed
+top of run top-6 had found 2,418 cells more than 50 mV down on those two rows.
 
 Partition
 ---------
@@ -76,9 +80,8 @@ Straps and tracks
 
 A strap's share is the tracks on which a minimum wire would come closer than
 the spacing that the wide metal needs (0.072 um on M5 to M7, 1.0 um beside a
-1.6 um strap on M8 and M9 over long runs). M1 to M7 are as in the partition,
-whose floorplan note gives the same figures, except M7, which the partition
-has at 10.8 um.
+1.6 um strap on M8 and M9 over long runs). The partition's grid differs in M5,
+whose pairs it has every 2.7 um, and in M7, which it has at 10.8 um.
 
 ===== ========== ========== ================== ================= ===============
 layer direction  width (um) pitch              share of tracks   where

@@ -306,8 +306,21 @@ exchange alone: the core copied the face enables at the start command. Its
 minimum length is 4 pclk cycles.
 
 Full scan: every flop but the synchronizers' stages is a scan flop (``SDFHx*``,
-so chains invert), in chains per domain of about 1,000 flops. Clock gates are
-``ICGx*`` with SE on ``scan_en``.
+so chains invert), and a chain holds the flops of one clock, so no chain needs a
+lockup. Clock gates are ``ICGx*`` with SE on ``scan_en``. The scan ports are in
+the RTL and the flops are swapped and stitched by location in each level's
+flow.
+
+============ ======== ===================================================
+chains       clock    flops
+============ ======== ===================================================
+0 to 35      clk      six per partition, 777 to 781 each, through its pins
+36           pclk     the APB registers (47)
+37 to 43     clk      the top's own, 1,549 to 1,555 each
+============ ======== ===================================================
+
+The top's seven ``clk`` chains are longer than the 1,000 flops planned, because
+its 10,879 ``clk`` flops have only those seven ports.
 
 Physical targets
 ----------------
@@ -331,3 +344,12 @@ Dovecote-HXE power grid).
   hierarchy. At peak power this is 2.4%, shared as 1.6% for the top and 0.8%
   for the partition.
 - ``FIGURE exchange_cycles`` (fold plus unfold, zero flight) at most 5,000.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 50dd8a4, the last change to ``rtl/``. The first
+full layout pass of both levels called for no further RTL change: its misses
+were settled in the flows, the constraints and the testbench. A later change to
+``rtl/`` needs a reason from a report, a review finding or a failing test, and
+is listed here with that reason and its commit.

@@ -17,6 +17,7 @@ face-3   placement repair   +218.6     0         -0.8      0         none  8,607
 face-4   placement repair   +218.6     0         -0.8      0         none  8,607      17,628
 face-5   placement repair   +220.6     0         -1.2      0         none  8,834      19,353
 face-6   routed, GDS        +179.0     0         +6.9      0         0     9,263      24,187
+face-7   routed, GDS        +145.2     0         +5.5      0         0     9,343      25,130
 top-1    placement repair   -7.4       -61.7     -5.5      not run   none  not run    not run
 top-2    placement repair   +32.5      0         +3.6      not run   none  114,711    42,768
 top-3    placement repair   +0.2       0         -5.0      0         none  114,849    43,597
@@ -43,6 +44,12 @@ top-6    clock tree repair  +0.8       0         -21.1     0         none  115,5
   with extracted parasitics from then on, and the first whole sign-off run.
   Utilization is 54.5% with the tree and 4,356 hold buffers. The DRC column
   is the router's count. See ``face_clock_tree.rst`` and ``face_route.rst``.
+
+- face-7: clean rebuild from the RTL at 50dd8a4 with M5 supply pairs every
+  2.7 um and a smaller macro-grid halo, through routing, the ECO stage, the
+  GDS and the views. Slack and cells are sign-off's; the whole sign-off run
+  passes (``SIGNOFF PASS``, figures in ``signoff.csv``). Utilization is 55.2%.
+  See ``face_grid.rst``.
 
 - top-1: RTL at b96c268 with the face-5 views (144.72 x 125.28 um), die
   452.14 x 316.98 um, every port buffer moved to its pin. Setup failed on the
