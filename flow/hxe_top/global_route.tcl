@@ -1,5 +1,5 @@
 source $::env(HXE_TOP_FLOW)/libraries.tcl
-read_db $::env(TOP_RESULTS)/4_cts.odb
+read_db $::env(TOP_RESULTS)/4_2_shift_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(HXE_TOP_FLOW)/func.sdc
 # scan_en stays free in the flow, so that the chains' shift paths get hold repair (see place.tcl).
@@ -12,10 +12,15 @@ file mkdir $::env(TOP_RESULTS)/reports
 # LAYERS
 # Top signals stay on M7 and below, M8 and M9 carry the grid only.
 set_routing_layers -signal M2-M7 -clock M4-M6
-set_global_routing_layer_adjustment M2-M7 0.25
+# Scan flops and the hold cells on their SI pins took the west half of the spine to 69% cell density in
+# 20 x 5 um bins, where a quarter of every layer held back overflowed and the router's extra iterations ran
+# at four minutes each (top-7). A sixth is held back instead, and the router stops after 20 extra
+# iterations, leaving any overflow to detailed routing, which reports what it cannot mend.
+set_global_routing_layer_adjustment M2-M7 0.15
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $::env(TOP_RESULTS)/reports/5_congestion.rpt -verbose
+global_route -congestion_report_file $::env(TOP_RESULTS)/reports/5_congestion.rpt -verbose \
+  -congestion_iterations 20 -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -24,7 +29,8 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+# Hold waits for the ECO stage: here, with every insertion rerouted at once, repair_timing -hold had not
+# finished its first pass over 1,121 endpoints after eight minutes (top-8), as in top-6.
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing

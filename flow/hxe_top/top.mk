@@ -78,10 +78,15 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_cts_tree.odb $(call stamps,$(TOP_FLOW)/
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts_repair.tcl > $(TOP_BUILD)/logs/4_cts.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/4_cts.log; exit 1; }
 
+# SHIFT HOLD
+$(TOP_BUILD)/4_2_shift_hold.odb: $(TOP_BUILD)/4_cts.odb $(call stamps,$(TOP_FLOW)/shift_hold.tcl)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/shift_hold.tcl > $(TOP_BUILD)/logs/4_2_shift_hold.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/4_2_shift_hold.log; exit 1; }
+
 # GLOBAL ROUTE
 top-global-route: $(TOP_BUILD)/5_global_route.odb
 
-$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_cts.odb $(call stamps,$(TOP_FLOW)/global_route.tcl)
+$(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_2_shift_hold.odb $(call stamps,$(TOP_FLOW)/global_route.tcl)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/logs/5_global_route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/5_global_route.log; exit 1; }
 
