@@ -112,8 +112,11 @@ top-report: $(TOP_BUILD)/3_2_place.odb $(TOP_FLOW)/report.tcl $(TOP_FLOW)/conges
 # DETAILED ROUTE AND FILL
 top-route: $(TOP_BUILD)/6_route.odb
 
+# Detailed routing takes 12 threads: on 4, its first pass over the top took 6.6 minutes a tenth (top-8).
+TOP_ROUTE_THREADS := 12
+
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_global_route.odb $(call stamps,$(TOP_FLOW)/route.tcl)
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/logs/6_route.log 2>&1 \
+	$(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/logs/6_route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/6_route.log; exit 1; }
 
 $(TOP_BUILD)/6_route.spef: $(TOP_BUILD)/6_route.odb $(call stamps,$(TOP_FLOW)/extract.tcl)
