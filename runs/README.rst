@@ -24,6 +24,8 @@ top-3    placement repair   +0.2       0         -5.0      0         none  114,8
 top-4    placement repair   +0.2       0         -5.0      0         none  114,849    43,597
 top-5    placement repair   +24.2      0         -23.9     0         none  114,811    43,410
 top-6    clock tree repair  +0.8       0         -21.1     0         none  115,501    not read
+top-7    global route       -1.6       -1.6      -23.6     stopped   none  117,066    not read
+top-8    routed, GDS        @T8_SETUP@ @T8_TNS@  @T8_HOLD@ 0         @T8_DRC@ @T8_AREA@ @T8_CELLS@
 ======== ================== ========== ========= ========= ========= ===== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -80,7 +82,15 @@ top-6    clock tree repair  +0.8       0         -21.1     0         none  115,5
   ended without overflow, but its hold repair stalled and was stopped, so
   the stage is unfinished.
 
-Top areas include the six partitions (108,783 um2). The top's hold figures
+- top-7: top-5's floorplan (face-6's views) with the top's own scan chains,
+  the link strips' edge rows removed, a BUFx16f partition trunk and the SI
+  hold stage. Its global route overflowed and was stopped. Slack is that of
+  the SI hold stage on placement estimates.
+- top-8: the same flow from the floorplan on face-7's views, with a sixth of
+  each layer held back in global route, routed on 12 threads. See
+  ``top_first_pass.rst``.
+
+Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3
 in another folder gave the same netlist, cells and slack.
 

@@ -1,12 +1,13 @@
 Own checks
 ==========
 
-Sign-off does not trace scan chains, run a four-state simulation of reset, or
-measure the Vt mix, the partition's utilization or the top's channels. Five
-scripts of our own cover these targets. Each reads the database named by the
-make variables ``CHECK_FACE_ODB`` (default ``build/hxe_face/6_repair.odb``)
-and ``CHECK_TOP_ODB`` (default ``build/hxe_top/3_2_place.odb``), so the same
-targets run on the final databases once they exist. Outputs go to
+Sign-off does not trace scan chains, run a four-state simulation of reset,
+time both levels flat, solve the drop at 1.25 times peak through both levels,
+or measure the Vt mix, the partition's utilization or the top's channels.
+Scripts of our own cover these targets. Each reads the database named by the
+make variables ``CHECK_FACE_ODB`` (default ``build/hxe_face/final/final.odb``)
+and ``CHECK_TOP_ODB`` (default ``build/hxe_top/final/final.odb``); the
+sections below that name earlier databases were run with those variables set. Outputs go to
 ``build/checks``. A missing database, tool or file fails the check with a
 ``FAIL`` line, and no check passes without its own ``PASS`` line.
 
@@ -21,7 +22,27 @@ check-utilization   face database           53%, window 51 to 55%             52
 check-channels      top database            at most 12 um                     6.00 um         PASS
 =================== ======================= ================================= =============== ========
 
-The limits are the specification's. Today's figures are from face-5
+On the final databases (face-7 and top-8):
+
+=================== ================================= ======================= ========
+target              limit                             final                   result
+=================== ================================= ======================= ========
+check-scan          every chain shifts exactly        face: 6 chains          PASS
+check-scan-top      every chain shifts exactly        @SCANTOP@
+check-slvt          SLVT at most 32% of cells         face 1.06%; @SLVTTOP@
+check-utilization   53%, window 51 to 55%             55.18%                  FAIL
+check-channels      at most 12 um                     @CHANNELS@
+check-xprop         no control output X or Z          @XPROP@
+check-ir            3% per rail at 1.25 x peak        @IR@
+check-flat-timing   no negative slack, every corner   @FLAT@
+=================== ================================= ======================= ========
+
+The utilization miss is the tree and hold buffers (5,498 at the tree) that
+came after the core was sized from the synthesized cells; sign-off's own
+placement checks pass on it.
+
+The table below and the sections after it are from earlier runs. Those
+figures are from face-5
 (``6_repair.odb``, 19,353 cells) and the top's first placement
 (``3_2_place.odb``, 43,597 cells of its own). ``make -k checks`` runs all five in
 about six minutes on two threads, most of it in the two simulations.
