@@ -67,7 +67,9 @@ First review
      - Own IR script scales the window to P_peak and reports 1.25 times
        P_peak per rail through both levels; sign-off's locked limits stay the
        floor.
-     - own IR script (first full pass, not yet run)
+     - ``make check-ir`` (``scripts/ir_peak.sh``); on the partition's final
+       database and the top's global-route database it reads 3.62% (VDD) and
+       3.87% (VSS) against 3%, a miss at a vectorless peak
    * - R7
      - Reads outstanding at a core reset answer a new exchange.
      - high

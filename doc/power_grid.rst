@@ -128,6 +128,33 @@ at an activity of 0.2) put the spine's worst cell at 1.54% on VDD and 1.36%
 on VSS, inside the top's 1.6%, after the spine's M7 pairs were made twice as
 dense (run top-4). The partitions' pins were not judged by it.
 
-No drop figure has been measured yet. The figures, with the run that gave
-them, will come from the routed database of each level and are recorded in
-the run records.
+Results
+-------
+
+Sign-off's check on the partition's routed database (face-7), at the peak
+window's 23.77 mW with the macros topped up to 3.5 mW, reads 0.342% on VDD
+and 0.311% on VSS against 0.8%. The top has no routed database yet, so
+sign-off has not judged it.
+
+``make check-ir`` (``scripts/ir_peak.sh``) derives P_peak without the
+workload: every net switches at an activity of 0.5 with the clocks at their
+SDC rates, and the macros of a streaming face take 3.5 mW each. That gives
+42.03 mW for a streaming partition, 10.37 mW for an idle one and 198.72 mW for
+the top with two faces streaming. Each level is solved at P_peak and the drop
+is multiplied by 1.25. On face-7's final database and top-8's global-route
+database:
+
+===== ================================= ========================== ========
+rail  top (bumps to partition pins)     partition (pins to cells)  sum
+===== ================================= ========================== ========
+VDD   3.02%, at ``u_face_zn``'s pins    0.60%                      3.62%
+VSS   3.19%, at ``u_face_yp``'s pins    0.68%                      3.87%
+===== ================================= ========================== ========
+
+Both rails miss the 3% limit, by 0.6 and 0.9 points. The activity of 0.5 on
+every net, control and clock-gated logic included, is well above the defined
+peak (random data in the adders and one access per slab half), so these
+figures are an upper bound, and 42.03 mW is 1.8 times the partition's window
+power. The top's worst points are the partitions' own pins, fed from M8 and
+M9 between bumps 50 um apart. The 54 bump centres and the 486 feed points of
+each rail are listed in the script's report (``build/checks/ir``).

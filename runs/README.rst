@@ -8,25 +8,25 @@ of the placed database (``make face-report``), or the placer's own estimate
 where marked (gpl). Area counts standard cells,
 taps and macros; cells count standard cells without taps or macros.
 
-======== ================== ========== ========= ========= ========= ===== ========== =======
-run      stage reached      WNS (ps)   TNS (ps)  hold (ps) overflow  DRC   area (um2) cells
-======== ================== ========== ========= ========= ========= ===== ========== =======
-face-1   global placement   -602.1     -579,435  not run   0 (gpl)   none  not run    16,199
-face-2   global placement   +195.3     0         -9.2      0 (gpl)   none  not run    16,199
-face-3   placement repair   +218.6     0         -0.8      0         none  8,607      17,628
-face-4   placement repair   +218.6     0         -0.8      0         none  8,607      17,628
-face-5   placement repair   +220.6     0         -1.2      0         none  8,834      19,353
-face-6   routed, GDS        +179.0     0         +6.9      0         0     9,263      24,187
-face-7   routed, GDS        +145.2     0         +5.5      0         0     9,343      25,130
-top-1    placement repair   -7.4       -61.7     -5.5      not run   none  not run    not run
-top-2    placement repair   +32.5      0         +3.6      not run   none  114,711    42,768
-top-3    placement repair   +0.2       0         -5.0      0         none  114,849    43,597
-top-4    placement repair   +0.2       0         -5.0      0         none  114,849    43,597
-top-5    placement repair   +24.2      0         -23.9     0         none  114,811    43,410
-top-6    clock tree repair  +0.8       0         -21.1     0         none  115,501    not read
-top-7    global route       -1.6       -1.6      -23.6     stopped   none  117,066    not read
-top-8    routed, GDS        @T8_SETUP@ @T8_TNS@  @T8_HOLD@ 0         @T8_DRC@ @T8_AREA@ @T8_CELLS@
-======== ================== ========== ========= ========= ========= ===== ========== =======
+======== ================== ========== ========= ========= ========= ====== ========== =======
+run      stage reached      WNS (ps)   TNS (ps)  hold (ps) overflow  DRC    area (um2) cells
+======== ================== ========== ========= ========= ========= ====== ========== =======
+face-1   global placement   -602.1     -579,435  not run   0 (gpl)   none   not run    16,199
+face-2   global placement   +195.3     0         -9.2      0 (gpl)   none   not run    16,199
+face-3   placement repair   +218.6     0         -0.8      0         none   8,607      17,628
+face-4   placement repair   +218.6     0         -0.8      0         none   8,607      17,628
+face-5   placement repair   +220.6     0         -1.2      0         none   8,834      19,353
+face-6   routed, GDS        +179.0     0         +6.9      0         0      9,263      24,187
+face-7   routed, GDS        +145.2     0         +5.5      0         0      9,343      25,130
+top-1    placement repair   -7.4       -61.7     -5.5      not run   none   not run    not run
+top-2    placement repair   +32.5      0         +3.6      not run   none   114,711    42,768
+top-3    placement repair   +0.2       0         -5.0      0         none   114,849    43,597
+top-4    placement repair   +0.2       0         -5.0      0         none   114,849    43,597
+top-5    placement repair   +24.2      0         -23.9     0         none   114,811    43,410
+top-6    clock tree repair  +0.8       0         -21.1     0         none   115,501    not read
+top-7    global route       -1.6       -1.6      -23.6     stopped   none   117,066    not read
+top-8    global route       +3.3       0         -97.2     0         32,444 not read   67,464
+======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
   ``scan_en`` had a 450 ps budget. See ``face_scan_enable.rst``.
@@ -87,8 +87,9 @@ top-8    routed, GDS        @T8_SETUP@ @T8_TNS@  @T8_HOLD@ 0         @T8_DRC@ @T
   hold stage. Its global route overflowed and was stopped. Slack is that of
   the SI hold stage on placement estimates.
 - top-8: the same flow from the floorplan on face-7's views, with a sixth of
-  each layer held back in global route, routed on 12 threads. See
-  ``top_first_pass.rst``.
+  each layer held back in global route. Slack is the flow's view after the
+  global-route repair, and the DRC column the router's count after its first
+  pass, which was stopped there. See ``top_first_pass.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

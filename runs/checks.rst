@@ -22,20 +22,26 @@ check-utilization   face database           53%, window 51 to 55%             52
 check-channels      top database            at most 12 um                     6.00 um         PASS
 =================== ======================= ================================= =============== ========
 
-On the final databases (face-7 and top-8):
+On face-7's final database and, since the top has no final database yet,
+top-8's global-route database:
 
-=================== ================================= ======================= ========
-target              limit                             final                   result
-=================== ================================= ======================= ========
-check-scan          every chain shifts exactly        face: 6 chains          PASS
-check-scan-top      every chain shifts exactly        @SCANTOP@
-check-slvt          SLVT at most 32% of cells         face 1.06%; @SLVTTOP@
-check-utilization   53%, window 51 to 55%             55.18%                  FAIL
-check-channels      at most 12 um                     @CHANNELS@
-check-xprop         no control output X or Z          @XPROP@
-check-ir            3% per rail at 1.25 x peak        @IR@
-check-flat-timing   no negative slack, every corner   @FLAT@
-=================== ================================= ======================= ========
+=================== ================================= ============================ ========
+target              limit                             figure                       result
+=================== ================================= ============================ ========
+check-scan          every chain shifts exactly        face: 6 chains               PASS
+check-scan-top      every chain shifts exactly        top: 44 chains traced        not finished
+check-slvt          SLVT at most 32% of cells         face 1.06%, top 1.49%        PASS
+check-utilization   53%, window 51 to 55%             55.18%                       FAIL
+check-channels      at most 12 um                     6.00 um                      PASS
+check-xprop         no control output X or Z          RTL, face-7 and top-8        PASS
+                                                      netlists
+check-ir            3% per rail at 1.25 x peak        VDD 3.62%, VSS 3.87%         FAIL
+check-flat-timing   no negative slack                 setup -52.1 ps, hold -52.7   FAIL
+                                                      ps at SS
+=================== ================================= ============================ ========
+
+The IR and flat timing figures and their causes are in ``top_first_pass.rst``
+and in the power grid note.
 
 The utilization miss is the tree and hold buffers (5,498 at the tree) that
 came after the core was sized from the synthesized cells; sign-off's own

@@ -93,6 +93,68 @@ top-8's global route ended without overflow after five extra iterations:
 
 Top-7 was not taken further.
 
+Setup repair on the global-route parasitics left +3.3 ps at SS (RSZ-0062 on
+a few endpoints). Hold repair there had not finished its first pass over
+1,121 endpoints after eight minutes, as in top-6, and was taken out of the
+stage, which left hold at -97.2 ps at FF. Shift mode read +796.6 ps of setup
+and -83.9 ps of hold.
+
+Detailed route
+--------------
+
+On 12 threads, pin access took 4 minutes and the first pass 37 minutes:
+
+::
+
+    Completing 50% with 15497 violations.
+    Completing 90% with 22220 violations.
+    Completing 100% with 24096 violations.
+    [INFO DRT-0199]   Number of violations = 32444.
+
+The second pass ran at about six minutes a tenth, so the route would not have
+ended in time for a sign-off run in this pass, and it was stopped. The top
+therefore has no routed database, final netlist, SPEF or GDS, and neither
+sign-off's whole run nor the own checks that need them (scan shift and
+four-state run on the final netlist, flat timing on extracted parasitics)
+have run on a final top.
+
+Checks on the global-route database
+-----------------------------------
+
+``signoff run --early build/hxe_top8/5_global_route.odb`` passes lock,
+placement (taps of all 67,464 cells), constrained, exceptions and sdc
+(57,650 timed endpoints, 23 exceptions).
+
+The own checks read the global-route database in place of a final one:
+
+================== =============================================================
+check              result
+================== =============================================================
+check-slvt         1.49% SLVT of 67,464 cells, PASS
+check-channels     6.00 um between partitions, 1.08 um to the spine, PASS
+check-ir           VDD 3.62%, VSS 3.87% at 1.25 times a vectorless peak, FAIL
+check-flat-timing  FAIL at every corner and mode, see below
+================== =============================================================
+
+Flat timing took the top's netlist from that database with placement
+estimates written as its SPEF (``estimate_parasitics -placement``), and
+face-7's netlist and extracted SPEF for each copy:
+
+======== ====== ========= ========= ========= ========== =====
+corner   mode   setup WNS setup TNS hold WNS  hold TNS   slew
+======== ====== ========= ========= ========= ========== =====
+slow     func   -52.1     -9,565.1  -52.7     -12,500.3  545
+typical  func   +47.0     0         -47.1     -15,881.5  258
+fast     func   +96.1     0         -48.0     -19,773.3  175
+slow     shift  +807.5    0         -51.6     -11,913.3  545
+typical  shift  +866.8    0         -46.0     -15,283.8  258
+fast     shift  +903.1    0         -47.0     -19,041.1  175
+======== ====== ========= ========= ========= ========== =====
+
+Slack is in ps, slew counts pins over the Liberty limit. The flat view reads
+setup 55 ps worse at SS than the flow's own view of the same database, which
+takes the partitions from their Liberty views.
+
 Placement density
 -----------------
 
