@@ -29,7 +29,7 @@ top-8's global-route database:
 target              limit                             figure                       result
 =================== ================================= ============================ ========
 check-scan          every chain shifts exactly        face: 6 chains               PASS
-check-scan-top      every chain shifts exactly        top: 44 chains traced        not finished
+check-scan-top      every chain shifts exactly        top: 44 chains               PASS
 check-slvt          SLVT at most 32% of cells         face 1.06%, top 1.49%        PASS
 check-utilization   53%, window 51 to 55%             55.18%                       FAIL
 check-channels      at most 12 um                     6.00 um                      PASS
@@ -42,6 +42,25 @@ check-flat-timing   no negative slack                 setup -52.1 ps, hold -52.7
 
 The IR and flat timing figures and their causes are in ``top_first_pass.rst``
 and in the power grid note.
+
+``make check-scan-top`` follows each top chain through the partitions with
+their traced chains (``PARTITION_CHAINS``) and simulates the top's netlist
+with the partition netlist, 8,599 to 9,333 cycles a chain:
+
+::
+
+    SCAN chain 0: 781 flops, inverting, 8599 cycles compared, 0 mismatches
+    SCAN chain 36: 47 flops, inverting, 9333 cycles compared, 0 mismatches
+    SCAN chain 37: 1555 flops, inverting, 7825 cycles compared, 0 mismatches
+    SCAN PASS
+
+Without the partitions' chain list the trace stops at the first partition:
+
+::
+
+    FAIL chain 0 passes through u_face_xp (hxe_face), whose chain 0 is not in PARTITION_CHAINS
+
+The shift simulation of the top took about an hour in Icarus on one thread.
 
 The utilization miss is the tree and hold buffers (5,498 at the tree) that
 came after the core was sized from the synthesized cells; sign-off's own

@@ -114,9 +114,7 @@ On 12 threads, pin access took 4 minutes and the first pass 37 minutes:
 The second pass ran at about six minutes a tenth, so the route would not have
 ended in time for a sign-off run in this pass, and it was stopped. The top
 therefore has no routed database, final netlist, SPEF or GDS, and neither
-sign-off's whole run nor the own checks that need them (scan shift and
-four-state run on the final netlist, flat timing on extracted parasitics)
-have run on a final top.
+sign-off's whole run nor the own checks on a final top have run.
 
 Checks on the global-route database
 -----------------------------------
@@ -130,6 +128,8 @@ The own checks read the global-route database in place of a final one:
 ================== =============================================================
 check              result
 ================== =============================================================
+check-scan-top     44 chains shift exactly, partition chains included, PASS
+check-xprop        no control output unknown on the top's netlist, PASS
 check-slvt         1.49% SLVT of 67,464 cells, PASS
 check-channels     6.00 um between partitions, 1.08 um to the spine, PASS
 check-ir           VDD 3.62%, VSS 3.87% at 1.25 times a vectorless peak, FAIL
@@ -151,9 +151,10 @@ typical  shift  +866.8    0         -46.0     -15,283.8  258
 fast     shift  +903.1    0         -47.0     -19,041.1  175
 ======== ====== ========= ========= ========= ========== =====
 
-Slack is in ps, slew counts pins over the Liberty limit. The flat view reads
-setup 55 ps worse at SS than the flow's own view of the same database, which
-takes the partitions from their Liberty views.
+Slack is in ps, slew counts pins over the Liberty limit. The flow's view of
+the same database read +3.3 ps of setup at SS; it took the top's parasitics
+from global route and the partitions from their Liberty views, so the two
+views differ in both, and we have not split the 55 ps between them.
 
 Placement density
 -----------------
