@@ -145,16 +145,21 @@ if {$layers ne {M2 M6}} {
   fail "signal layers are [join $layers { to }], not M2 to M6"
 }
 set high 0
+set decoder [odb::dbWireDecoder]
+set wire_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_layer} {
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $wire_ops && [[$decoder getLayer] getRoutingLevel] > $max_layer} {
       incr high
+      break
     }
   }
 }
 if {$high} {
-  fail "$high signal wires lie above M6"
+  fail "$high signal nets are routed above M6"
 }
 
 # SCAN FLOPS AND CHAINS

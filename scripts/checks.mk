@@ -11,8 +11,9 @@ CHANNEL_LIMIT ?= 12
 # The checks read the final databases unless told otherwise. They have no
 # prerequisites, so that a check never rebuilds a level on its way; a missing database fails it.
 .PHONY: checks check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir \
-  check-flat-timing
-checks: check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir check-flat-timing
+  check-flat-timing check-floorplan-final
+checks: check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir check-flat-timing \
+  check-floorplan-final
 
 check-xprop:
 	@mkdir -p $(CHECKS)/xprop
@@ -32,6 +33,12 @@ check-scan:
 check-scan-top: check-scan
 	PARTITION_CHAINS=hxe_face=$(CHECKS)/scan/chains.txt PARTITION_NETLISTS=$(CHECKS)/scan/netlist.v \
 	  scripts/check_scan.sh $(CHECKS)/scan_top $(CHECK_TOP_ODB) 2>&1 | tee $(CHECKS)/scan_top.log
+
+# The partition's pins, macros, layers and chains on its final database, where every signal wire is read.
+check-floorplan-final:
+	@mkdir -p $(CHECKS)
+	CHECK_ODB=$(CHECK_FACE_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | grep -E '^(utilization|pair|pins|chain|scan|PASS|FAIL|Error)' | tee $(CHECKS)/floorplan_final.log
 
 check-slvt:
 	@mkdir -p $(CHECKS)
