@@ -125,16 +125,18 @@ estimate_parasitics -placement
 
 # REGISTER TREE DELAY
 # The far partitions cannot reach their target along the trunk, so the register tree moves later by
-# BUFx12 stages at its root until the latest partition pin is on time, at most three stages. Each stage
-# adds its delay to every register's insertion and so to the 5% derate on every port path; top-7 took six
-# stages to a mean of 679 ps at SS. Past three, the far partitions are left late instead.
+# BUFx12 stages at its root until the latest partition pin is on time. Each stage adds its delay to every
+# register's insertion and so to the 5% derate on every port path (about 1 ps a stage). Top-8 stopped at
+# three stages and left the z partitions' pins 134 ps late at SS (372 ps against 238), which put 528
+# rx_data pins of theirs 97 ps short of hold at FF after global route, beyond what repair could buy back
+# with the link inputs' setup. The cap of twelve stages only guards against a trunk that never arrives.
 set latest 0
 foreach inst $partitions {
   set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
 }
 set register_root $root_net
 set register_stages 0
-while {$latest > $target - 5 && $register_stages < 3} {
+while {$latest > $target - 5 && $register_stages < 12} {
   set tree_loads [lmap iterm [$register_root getITerms] {
     expr {[$iterm isInputSignal] && ![string match partition_trunk_* [[$iterm getInst] getName]] ? $iterm : [continue]}
   }]

@@ -16,6 +16,18 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# TIE CELLS AND HELD NETS
+# One TIEHI held the reset synchronizer's D and SETN pins and 12 more loads at 369 ps of slew (top-8), and
+# the scan_mode port buffer drove eight loads over 90 um at 581 ps, which repair_design had left while case
+# analysis held the port. Each tie load gets a tie cell of its own, and scan_mode is left free while the
+# design is repaired.
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+
 # TIMING REPAIR
 # Hold is repaired with 20 ps to spare. Global route made the clock nets slower than the placement estimate
 # and took 1,919 endpoints of top-6 from a 15 ps margin to -44 ps at FF, and its incremental hold repair

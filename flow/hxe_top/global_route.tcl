@@ -29,8 +29,9 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
-# Hold waits for the ECO stage: here, with every insertion rerouted at once, repair_timing -hold had not
-# finished its first pass over 1,121 endpoints after eight minutes (top-8), as in top-6.
+# Hold is left to the next stage (hold.tcl). Here, with every insertion rerouted at once, repair_timing
+# -hold had not ended its first pass over 1,121 endpoints after eight minutes (top-8), nor over 1,672 after
+# fifteen (top-9).
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -77,9 +77,14 @@ proc join_fence {group} {
 }
 
 # GLOBAL PLACEMENT
-# The spine rows hold about a third of their area in cells, so the target
-# density is kept well above that to hold each bus slice near its column.
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+# The spine rows hold about a fifth of their area in cells (minimum feasible
+# density 0.21). At a target of 0.55 (top-8) the placer diverged at 13%
+# overflow and left 20 x 5 um bins at up to 49% cell area before the tree,
+# 65 to 69% once the hold and SI cells came, and detailed routing then left
+# 32,444 violations after its first pass. A target of 0.40 (top-9) gave at
+# most 38% with setup +23.7 ps at placement; 0.45 with routability-driven
+# placement gave 42% and +27.6 ps.
+global_placement -timing_driven -density 0.40 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 source $::env(HXE_TOP_FLOW)/scan_stitch.tcl

@@ -1,5 +1,5 @@
 source $::env(HXE_TOP_FLOW)/libraries.tcl
-read_db $::env(TOP_RESULTS)/5_global_route.odb
+read_db $::env(TOP_RESULTS)/5_1_hold.odb
 file mkdir $::env(TOP_RESULTS)/reports
 
 # LAYERS

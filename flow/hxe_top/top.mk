@@ -90,6 +90,11 @@ $(TOP_BUILD)/5_global_route.odb: $(TOP_BUILD)/4_2_shift_hold.odb $(call stamps,$
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/global_route.tcl > $(TOP_BUILD)/logs/5_global_route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/5_global_route.log; exit 1; }
 
+# FUNCTION HOLD
+$(TOP_BUILD)/5_1_hold.odb: $(TOP_BUILD)/5_global_route.odb $(call stamps,$(TOP_FLOW)/hold.tcl) $(call stamps,$(TOP_FLOW)/func.sdc)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/hold.tcl > $(TOP_BUILD)/logs/5_1_hold.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/5_1_hold.log; exit 1; }
+
 # PICTURE
 runs/hxe_top_placed.png: $(TOP_BUILD)/3_2_place.odb $(call stamps,$(TOP_FLOW)/image.tcl) $(call stamps,scripts/layout_image.py)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
@@ -115,7 +120,7 @@ top-route: $(TOP_BUILD)/6_route.odb
 # Detailed routing takes 12 threads: on 4, its first pass over the top took 6.6 minutes a tenth (top-8).
 TOP_ROUTE_THREADS := 12
 
-$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_global_route.odb $(call stamps,$(TOP_FLOW)/route.tcl)
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_1_hold.odb $(call stamps,$(TOP_FLOW)/route.tcl)
 	$(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/logs/6_route.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/6_route.log; exit 1; }
 
