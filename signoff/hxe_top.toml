@@ -1,5 +1,7 @@
 include = ["signoff/hxe_top.limits.toml", "signoff/hxe_top.bumps.toml"]
 design = "designs/hxe_top.json"
+# 218,000 cells with the partitions, against about 25,000 in one partition
+patience = 3
 
 # POWER
 # The window is the workload's peak stretch, two faces streaming, as the bench marks it. Each macro's

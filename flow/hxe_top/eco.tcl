@@ -23,11 +23,9 @@ proc violations {} {
 }
 
 # CHECK
-# The routed database passes unchanged when its extracted timing is clean in the flow's own view. At the
-# top it also passes unchanged with violations while TOP_ECO_REPAIR is 0: the repair below runs under
-# incremental routing, where repair_timing -hold stalled in its first pass at global route (top-6, top-8),
-# so the misses go to sign-off as they are.
-set repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : 0}]
+# The routed database passes unchanged when its extracted timing is clean in the flow's own view, or
+# with TOP_ECO_REPAIR=0, which sends the misses to sign-off as they are.
+set repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : 1}]
 report_checks -path_delay min -group_path_count 10 -format end -corner fast
 report_checks -path_delay max -group_path_count 10 -format end -corner slow
 if {![violations] || !$repair} {
@@ -45,18 +43,72 @@ foreach net [$block getNets] {
 }
 set places [dict create]
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# HOLD PINS
+# Read before any change, on the extracted parasitics. As in hold.tcl, each short pin gets one cell beside
+# it, sized by the hold asked for, where its setup slack covers the cell's delay at SS with 5 ps to spare.
+set margin 5.0
+set cells {{8 BUFx2_ASAP7_75t_L 22} {20 HB1xp67_ASAP7_75t_L 30} {1000 HB4xp67_ASAP7_75t_L 60}}
+set short [dict create]
+foreach corner {fast slow} {
+  set report $build/reports/7_eco_hold_$corner.txt
+  report_checks -path_delay min -group_path_count 50000 -endpoint_path_count 1 -format end -corner $corner \
+    -slack_max $margin > $report
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+) \((\S+)\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)} $line -> pin cell slack]} continue
+    if {$cell in {input output}} continue
+    if {![dict exists $short $pin] || $slack < [dict get $short $pin]} { dict set short $pin $slack }
+  }
+  close $file
+}
+set hold_pins {}
+dict for {name slack} $short {
+  set need [expr {$margin - $slack}]
+  set setup [get_property [get_pins $name] slack_max]
+  foreach entry $cells {
+    lassign $entry limit cell_name cost
+    if {$need <= $limit} break
+  }
+  if {$setup < $cost + 5} {
+    puts [format "ECO skipped %s: hold %.1f ps, setup %.1f ps" $name $slack $setup]
+    continue
+  }
+  lappend hold_pins [list [sta::sta_to_db_pin [get_pins $name]] $cell_name]
+}
+
 remove_fillers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+set added 0
+foreach entry $hold_pins {
+  lassign $entry input cell_name
+  set inst [$input getInst]
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $cell_name] eco_hold_[incr added]]
+  set output [odb::dbNet_create $block eco_hold_[set added]_net]
+  $input disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $input connect $output
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$input getAvgXY] found x y
+  } else {
+    lassign [$inst getLocation] x y
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+puts "ECO $added hold cells"
 detailed_placement
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+  if {![dict exists $places $name]
+      || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL"} {
         dict set changed [[$iterm getNet] getName] 1
