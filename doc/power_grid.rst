@@ -136,25 +136,98 @@ window's 23.77 mW with the macros topped up to 3.5 mW, reads 0.342% on VDD
 and 0.311% on VSS against 0.8%. The top has no routed database yet, so
 sign-off has not judged it.
 
-``make check-ir`` (``scripts/ir_peak.sh``) derives P_peak without the
-workload: every net switches at an activity of 0.5 with the clocks at their
-SDC rates, and the macros of a streaming face take 3.5 mW each. That gives
-42.03 mW for a streaming partition, 10.37 mW for an idle one and 198.72 mW for
-the top with two faces streaming. Each level is solved at P_peak and the drop
-is multiplied by 1.25. On face-7's final database and top-8's global-route
-database:
+``make check-ir`` (``scripts/ir_peak.sh``) derives P_peak of each level from
+the workload's peak window, the window that sign-off's power check reads
+(``FIGURE peak_start_ns`` to ``peak_end_ns``, both x faces streaming). It
+runs in these steps:
 
-===== ================================= ========================== ========
-rail  top (bumps to partition pins)     partition (pins to cells)  sum
-===== ================================= ========================== ========
-VDD   3.02%, at ``u_face_zn``'s pins    0.60%                      3.62%
-VSS   3.19%, at ``u_face_yp``'s pins    0.68%                      3.87%
-===== ================================= ========================== ========
+1. The bump file is checked first. Every feed point must lie on an M9 strap
+   of its own net in the top's database.
+2. Both databases are written out as netlists, and the bench's workload run
+   (``+test=workload +seed=1`` at 1 ns) is built with Verilator on the top's
+   netlist, each partition copy being the partition's netlist. The cell
+   models come from the kit's typical Liberty through Yosys, and the clock
+   gates from a latch model. The slab macros use
+   ``tb/power_fakeram_256x128.v``, whose read data holds between accesses,
+   because an unknown would read as zero in Verilator and add toggles.
+   ``tb/power_window_tb.sv`` wraps the bench unchanged. A first run must end
+   in ``BENCH PASS`` and gives the window. A second run dumps every cell pin
+   of ``dut`` in that window to a VCD.
+3. OpenROAD reads the dump one partition copy at a time on the partition's
+   database, with parasitics extracted by OpenRCX from its routing, and
+   fails if any cell output has no activity from the dump. The duty of a slab
+   half is the share of the window in which its macros' ``ce_in`` is high,
+   and the adds are the share with ``sum_valid`` high. A copy that adds in
+   the window streams, and exactly two must.
+4. A streaming copy's scale is the largest of 1/duty over its two halves and
+   its adds. The dump is rewritten with its times shrunk by that scale
+   (``scripts/ir_scale_vcd.awk``), so every data net toggles that much more
+   often at the same duty. Its clock nets are left out of it, so every clock
+   pin, gated ones included, runs at the full 1 GHz as if each gate were open
+   in every cycle. No pin may exceed one transition a cycle, which is the
+   most a registered net shows in a zero-delay run. The cells' power at
+   that activity plus four macros at 3.5 mW is the copy's P_peak, and the
+   partition's grid is solved at it from its own M7 pins.
+5. A copy that does not stream counts at its window power, with each macro
+   at its half's duty of 3.5 mW. The top gives all four such copies the
+   highest of them.
+6. The top's own cells take the larger of the two streaming scales, since
+   the spine moves the streaming faces' words, with the same clock rule and
+   limit. The top is solved from the bump feed points with the partitions
+   as fixed powers, once for each column's pair streaming.
 
-Both rails miss the 3% limit, by 0.6 and 0.9 points. The activity of 0.5 on
-every net, control and clock-gated logic included, is well above the defined
-peak (random data in the adders and one access per slab half), so these
-figures are an upper bound, and 42.03 mW is 1.8 times the partition's window
-power. The top's worst points are the partitions' own pins, fed from M8 and
-M9 between bumps 50 um apart. The 54 bump centres and the 486 feed points of
-each rail are listed in the script's report (``build/checks/ir``).
+Each drop is solved at P_peak and multiplied by 1.25, which is exact because
+the grid is linear. The partition's worst drop, from the streaming copy with
+the higher figure, is added to the top's worst drop at the spine cells or at
+the partitions' pins.
+
+We ran it on face-7's final database (``build/hxe_face/final/final.odb``)
+and top-8's global-route database (``build/top8/5_global_route.odb``), whose
+signal parasitics are estimated from placement. The window is 442 to
+1,521 ns, 1,079 cycles.
+
+=========================== ============= ========== =========== ==============
+partition copy              window cells  adds       half duty   counted power
+=========================== ============= ========== =========== ==============
+``u_face_xp`` (streaming)   13.56 mW      0.173      0.352 0.355 37.35 mW
+``u_face_xn`` (streaming)   13.55 mW      0.173      0.352 0.356 37.31 mW
+``u_face_yp``, ``yn``       12.30 mW      0          0.13 0.27   15.63 mW
+``u_face_zp``, ``zn``       11.40 mW      0          0 0         11.91 mW
+=========================== ============= ========== =========== ==============
+
+The scale of both streaming copies is 5.78, set by the adds (1/0.173). The
+cells of each rise from 13.6 to 23.3 mW, and about 28,000 of its pins are
+held at one transition a cycle. The spine's cells rise from 23.44 mW in the
+window to 54.34 mW at the same scale, which gives 191.55 mW for the top with
+two faces streaming and four at 15.63 mW.
+
+===== =============================== ============================ ========
+rail  top (bumps to partition pins)   partition (pins to cells)    sum
+===== =============================== ============================ ========
+VDD   2.67%, at ``u_face_xn``'s pins  0.37%                        3.04%
+VSS   2.83%, at ``u_face_yp``'s pins  0.37%                        3.20%
+===== =============================== ============================ ========
+
+Both rails still miss 3%, by 0.04 and 0.20 points, against 3.62% and 3.87%
+from the former estimate at an activity of 0.5 on every net. The figure is
+an upper bound of the defined peak in three ways. One scale, set by the
+adds, is applied to every data net of a copy, although the slab halves only
+need 2.84. Random data toggles half as often as the one transition a cycle
+that a scaled net may reach. The spine takes the partitions' scale, although
+its dispatch to each streaming face is busy in 35% of the window's cycles
+and would need only 2.84. The 54
+bump centres and the 486 feed points of each rail are listed in the
+script's report (``build/checks/ir/ir_peak.rpt``).
+
+Not done yet:
+
+- The top's final database does not exist, so the top was judged on top-8's
+  global-route database without extracted parasitics.
+- No split of the scale by unit (adder, slab halves, link ports) was made,
+  because the flat netlist does not name the combinational cells by unit.
+- Only the typical corner at 0.7 V was analysed.
+
+The check took 29 minutes on these databases, 14 of them in the Verilator
+build of both netlists on 4 threads. A bump file with a VDD point on a VSS
+strap (``tests/cases/ir_bad_bumps.toml``) fails it in 12 s, before the
+simulation.

@@ -59,6 +59,8 @@ check-channels:
 	  | grep -E '^(spine|channel|PASS|FAIL|Error)' | tee $(CHECKS)/channels.log
 
 # IR AT 1.25 TIMES PEAK
+# Simulates the workload on both levels' netlists with Verilator for the peak window's activity, so it
+# takes about half an hour and needs Verilator and Yosys besides OpenROAD.
 check-ir:
 	@mkdir -p $(CHECKS)
 	scripts/ir_peak.sh $(CHECKS)/ir $(CHECK_FACE_ODB) $(CHECK_TOP_ODB) signoff/hxe_top.bumps.toml 2>&1 \
