@@ -86,3 +86,14 @@ scheme = "synchroniser"
 from = ["u_exchange_ctrl.*"]
 to = ["u_apb_regs.u_status_sync.meta*"]
 reason = "Exchange, BIST and core-reset status, each bit a level synchronized on its own into the APB domain; STATUS is specified to show them 2 to 3 pclk cycles late."
+
+# UNUSED APB BITS
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[6]", "apb_prdata[7]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "No register field reaches these read data bits, and the ID register (0x48584501) has them at 0, so every read returns 0 there."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "Every writable field lies in bits 5 to 0 (FACE_ENABLE is the widest), so the registers ignore the write data above them."

@@ -24,8 +24,19 @@ proc violations {} {
 
 # CHECK
 # The routed database passes unchanged when its extracted timing is clean in the flow's own view, or
-# with TOP_ECO_REPAIR=0, which sends the misses to sign-off as they are.
+# with TOP_ECO_REPAIR=0, which sends the misses to sign-off as they are. It also passes unchanged while
+# the route has violations left, since the ECO's detailed_route would then run the whole route again.
 set repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : 1}]
+set drc_report $build/reports/6_route_drc.rpt
+if {![file exists $drc_report]} {
+  puts "ECO no route report at $drc_report"
+  exit 1
+}
+set file [open $drc_report]
+set route_violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+puts "ECO $route_violations routing violations left"
+if {$route_violations} { set repair 0 }
 report_checks -path_delay min -group_path_count 10 -format end -corner fast
 report_checks -path_delay max -group_path_count 10 -format end -corner slow
 if {![violations] || !$repair} {

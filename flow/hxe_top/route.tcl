@@ -6,8 +6,11 @@ file mkdir $::env(TOP_RESULTS)/reports
 set_routing_layers -signal M2-M7 -clock M4-M6
 
 # DETAILED ROUTE
+# Three passes only (iterations 0 to 2). On 13 threads the first pass over the top took 40 minutes and left
+# 29,941 violations, the second 51 minutes and left 5,195 (top-9), so a full route did not fit beside a
+# sign-off run in this pass of the flow. The violations left are reported and go to sign-off as they are.
 detailed_route -output_drc $::env(TOP_RESULTS)/reports/6_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 2 -verbose 1
 write_db $::env(TOP_RESULTS)/6_detail_route.odb
 
 # FILL
