@@ -67,9 +67,11 @@ First review
      - Own IR script scales the window to P_peak and reports 1.25 times
        P_peak per rail through both levels; sign-off's locked limits stay the
        floor.
-     - ``make check-ir`` (``scripts/ir_peak.sh``); on the partition's final
-       database and the top's global-route database it reads 3.62% (VDD) and
-       3.87% (VSS) against 3%, a miss at a vectorless peak
+     - ``make check-ir`` (``scripts/ir_peak.sh``), which scales the peak
+       window's simulated activity to one access per slab half and one add
+       per cycle, macros at 3.5 mW; on the partition's final database and
+       top-8's global-route database it reads 3.04% (VDD) and 3.20% (VSS)
+       against 3%, a miss, with one scale on every data net (an upper bound)
    * - R7
      - Reads outstanding at a core reset answer a new exchange.
      - high

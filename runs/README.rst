@@ -26,6 +26,7 @@ top-5    placement repair   +24.2      0         -23.9     0         none   114,
 top-6    clock tree repair  +0.8       0         -21.1     0         none   115,501    not read
 top-7    global route       -1.6       -1.6      -23.6     stopped   none   117,066    not read
 top-8    global route       +3.3       0         -97.2     0         32,444 not read   67,464
+top-9    routed, 3 passes   -2.5       -9.9      -1.3      0         4,088  117,574    75,286
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -90,6 +91,13 @@ top-8    global route       +3.3       0         -97.2     0         32,444 not 
   each layer held back in global route. Slack is the flow's view after the
   global-route repair, and the DRC column the router's count after its first
   pass, which was stopped there. See ``top_first_pass.rst``.
+
+- top-9: top-8's scan database placed at a density of 0.40, the register tree
+  delayed by seven stages so that every partition's clock pin is on time,
+  tie and slew repair after the tree, the hold stage after global route, and
+  detailed routing stopped after three passes. Slack is the flow's view after
+  the hold stage, area that of global route, and the DRC column the router's
+  count after its third pass. See ``top_second_pass.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

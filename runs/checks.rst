@@ -40,6 +40,24 @@ check-flat-timing   no negative slack                 setup -52.1 ps, hold -52.7
                                                       ps at SS
 =================== ================================= ============================ ========
 
+On top-9's final database (with face-7's), the checks that ended before
+this pass stopped read:
+
+=================== ======================================================== ========
+target              figure                                                   result
+=================== ======================================================== ========
+check-slvt          face 1.06%, top 1.47% of 75,286 cells                    PASS
+check-channels      6.00 um between partitions, 1.08 um to the spine         PASS
+check-xprop         RTL, face and top netlists, 17 control outputs known     PASS
+check-flat-timing   func: setup -139.2 ps at SS (TNS -16,775.6 ps), -21.3    FAIL
+                    ps at TT; hold -3.1 ps at FF; shift sessions not ended
+check-ir            not ended                                                not run
+check-scan-top      not ended                                                not run
+=================== ======================================================== ========
+
+Flat timing reads setup 88 ps worse at SS than sign-off's timing by the
+partition's Liberty view (-51.4 ps); we have not split the difference.
+
 The IR and flat timing figures and their causes are in ``top_first_pass.rst``
 and in the power grid note.
 
