@@ -107,7 +107,10 @@ pdngen
 
 # EDGE STRIPS
 # The rows that hold the link port buffers get rails, tied up to the M9
-# straps that pass over them.
+# straps that pass over them. Each stack is two cuts wide: at the straps'
+# full 1.6 um, its M3 and M4 landings closed a third of the strip's M3
+# tracks at every rail, and top-9's router left 1,222 M3 shorts with VDD
+# and VSS there, on the link nets that come down from their pins.
 foreach {strip low high} [list south [$die yMin] $south_top north $north_bottom [$die yMax]] {
   $block setCoreArea [row_span $low $high]
   pdngen -reset
@@ -117,7 +120,7 @@ foreach {strip low high} [list south [$die yMin] $south_top north $north_bottom 
   add_pdn_stripe -grid $strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_connect -grid $strip -layers {M1 M2}
-  add_pdn_connect -grid $strip -layers {M2 M9}
+  add_pdn_connect -grid $strip -layers {M2 M9} -max_columns 2
   pdngen
 }
 $block setCoreArea $die

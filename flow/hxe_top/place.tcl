@@ -46,11 +46,18 @@ foreach cell [get_fanout -from [get_ports {grid_wr_ready grid_rd_req_ready}] -on
 }
 
 # The buffers of the ports at the west end belong to the fence too, or
-# legalization would push them out of it and away from their pins.
+# legalization would push them out of it and away from their pins. Only pins
+# on the west edge beside the spine count: the link pins of the x partitions
+# also lie within the fence's width, on the north and south edges, and in
+# top-9 their 60 or so buffers were drawn into the spine, 130 um from their
+# pins (sign-off's slew misses at output2235/A and input312/A, 0.43 ns).
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  if {[[$port getBBox] xMax] > round($cluster_width * $dbu)} continue
+  set pin [$port getBBox]
+  if {[$pin xMax] > round($cluster_width * $dbu)} continue
+  set die_top [[$block getDieArea] yMax]
+  if {[$pin yMin] < $die_top / 4 || [$pin yMax] > 3 * $die_top / 4} continue
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} continue
   set buffer [[lindex $iterms 0] getInst]
