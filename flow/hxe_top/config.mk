@@ -20,7 +20,11 @@ export CORNER = WC
 
 # SYNTHESIS
 # The stock adder map and the coarse ABC pass give slower logic at this size.
+# -nofsm keeps each state register in the RTL's encoding and under its name:
+# recoded to one-hot (the stream address generators' 2-bit segment became
+# four flops), sign-off's rtl check found no partner for it, and 1,122
+# registers' next states differed on top-9's netlist against 580 without.
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 # The grid write buffer (16 words of 270 bits) is flops by design.
 export SYNTH_MEMORY_MAX_BITS = 8192
