@@ -107,12 +107,25 @@ pdngen
 
 # EDGE STRIPS
 # The rows that hold the link port buffers get rails, tied up to the M9
-# straps that pass over them. Each stack is two cuts wide: at the straps'
-# full 1.6 um, its M3 and M4 landings closed a third of the strip's M3
-# tracks at every rail, and top-9's router left 1,222 M3 shorts with VDD
-# and VSS there, on the link nets that come down from their pins.
+# straps that pass over them. pdngen lays a strip grid's rails along every
+# row of the die and stacks vias up to M9 on each, so the new shapes outside
+# the strip are removed again. Left in top-9, the stacks stood on every
+# spine rail under every M9 strap, 1.6 um wide, and sign-off's deck read
+# 15,074 V6 spacing and 711 M7 width errors in them. In the strips each
+# stack is two cuts wide, at the M8-M9 cut pitch: at full width its M3 and
+# M4 landings closed a third of the strip's M3 tracks, and the router left
+# 1,222 M3 shorts with VDD and VSS on the link nets there.
+proc supply_wires {} {
+  set wires {}
+  foreach net {VDD VSS} {
+    lappend wires {*}[[[ord::get_db_block] findNet $net] getSWires]
+  }
+  return $wires
+}
 foreach {strip low high} [list south [$die yMin] $south_top north $north_bottom [$die yMax]] {
-  $block setCoreArea [row_span $low $high]
+  set rows [row_span $low $high]
+  $block setCoreArea $rows
+  set before [supply_wires]
   pdngen -reset
   set_voltage_domain -name CORE -power VDD -ground VSS
   define_pdn_grid -name drawn -existing
@@ -120,8 +133,24 @@ foreach {strip low high} [list south [$die yMin] $south_top north $north_bottom 
   add_pdn_stripe -grid $strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid $strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_connect -grid $strip -layers {M1 M2}
-  add_pdn_connect -grid $strip -layers {M2 M9} -max_columns 2
+  add_pdn_connect -grid $strip -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
   pdngen
+
+  set kept 0
+  set removed 0
+  foreach wire [supply_wires] {
+    if {[lsearch -exact $before $wire] >= 0} continue
+    foreach box [$wire getWires] {
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$centre >= [$rows yMin] && $centre <= [$rows yMax]} {
+        incr kept
+      } else {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "STRIP $strip kept $kept shapes, removed $removed outside its rows"
 }
 $block setCoreArea $die
 
