@@ -40,8 +40,7 @@ check-flat-timing   no negative slack                 setup -52.1 ps, hold -52.7
                                                       ps at SS
 =================== ================================= ============================ ========
 
-On top-9's final database (with face-7's), the checks that ended before
-this pass stopped read:
+On top-9's final database (with face-7's), with the scripts as at 509a46f:
 
 =================== ======================================================== ========
 target              figure                                                   result
@@ -50,10 +49,18 @@ check-slvt          face 1.06%, top 1.47% of 75,286 cells                    PAS
 check-channels      6.00 um between partitions, 1.08 um to the spine         PASS
 check-xprop         RTL, face and top netlists, 17 control outputs known     PASS
 check-flat-timing   func: setup -139.2 ps at SS (TNS -16,775.6 ps), -21.3    FAIL
-                    ps at TT; hold -3.1 ps at FF; shift sessions not ended
-check-ir            not ended                                                not run
-check-scan-top      not ended                                                not run
+                    ps at TT; hold -3.1 ps at FF; shift: setup +765.8 ps,
+                    hold +8.5 ps at FF; 401 pins over the slew limit at SS
+check-ir            VDD 3.04% (top 2.67%, partition 0.37%), VSS 3.20%        FAIL
+                    (2.83%, 0.37%) at 1.25 x P_peak, P_peak 177.67 mW for
+                    the top and 37.35 mW for the streaming partition
+check-scan-top      44 chains, 10,926 top flops, every chain shifts exactly  PASS
 =================== ======================================================== ========
+
+The IR figures equal those read on top-8's global-route database to the
+second decimal, with the worst points at the same places (u_face_zn for VDD,
+u_face_yp for VSS). We have not looked into why the routed top gives the same
+drop.
 
 Flat timing reads setup 88 ps worse at SS than sign-off's timing by the
 partition's Liberty view (-51.4 ps); we have not split the difference.

@@ -16,3 +16,20 @@ hxe_face,setup_slack_ns,0.145172
 hxe_face,synth_cells,17642
 hxe_face,timed_endpoints,20920
 hxe_face,wire_length_um,206978
+hxe_top,bench_exchange_cycles,4300
+hxe_top,bench_fold_cycles,2700
+hxe_top,bench_peak_end_ns,1521
+hxe_top,bench_peak_start_ns,442
+hxe_top,bench_unfold_cycles,1600
+hxe_top,cell_area_um2,9257.43
+hxe_top,core_area_um2,142909
+hxe_top,die_area_um2,142909
+hxe_top,excepted_endpoints,108
+hxe_top,exceptions,23
+hxe_top,hold_slack_ns,-0.00313
+hxe_top,max_delays_ns,1
+hxe_top,period_ns,1
+hxe_top,setup_slack_ns,-0.051382
+hxe_top,synth_cells,38491
+hxe_top,timed_endpoints,57650
+hxe_top,wire_length_um,881755

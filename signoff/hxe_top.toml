@@ -4,12 +4,11 @@ design = "designs/hxe_top.json"
 patience = 3
 
 # POWER
-# The window is the workload's peak stretch, two faces streaming, as the bench marks it. Each macro's
-# Liberty power at full duty is 2.69 mW (1.345 pJ a clock edge at 1 GHz), topped up to the specified
-# 3.5 mW.
+# The window is the workload's peak stretch, two faces streaming, as the bench marks it. The SRAMs lie
+# inside the partitions, whose configuration tops each up to 3.5 mW; the top's layout holds none, and
+# sign-off stops on a macro_mw entry for a macro that the layout lacks.
 power.from_ns = "peak_start_ns"
 power.to_ns = "peak_end_ns"
-power.macro_mw.fakeram_256x128 = 0.81
 
 [files]
 synth = "build/hxe_top/synth/1_synth.v"
