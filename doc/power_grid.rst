@@ -62,7 +62,13 @@ partition's width at half its pitch, since the spine's signals hardly use M7. V6
 
 The strips of link port buffers along the north and south die edges have M1
 and M2 rails only, tied to each M9 strap that crosses them by a stacked via
-from M2 to M9. The rail 0.27 um from the die edge gets such a stack under only
+from M2 to M9. Each stack is two cuts wide at a cut pitch of 0.114 um, so
+that its landings on M3 to M8 close one or two tracks, not the strap's
+width. pdngen lays a strip grid's rails and stacks along every row of the
+die, so the flow removes the new shapes outside the strip after each strip
+is built. In run top-9 neither was done, and the full-width stacks on every
+rail of the strips and the spine left 1,222 M3 shorts in the strips and
+15,074 V6 spacing errors in the spine. The rail 0.27 um from the die edge gets such a stack under only
 9 of the 45 straps that cross it, so the row on that rail holds no cells: the
 flow removes it, with its taps, after placement and legalizes its cells into
 the next row (``flow/hxe_top/strips.tcl``). Our own drop check on the placed
@@ -133,8 +139,10 @@ Results
 
 Sign-off's check on the partition's routed database (face-7), at the peak
 window's 23.77 mW with the macros topped up to 3.5 mW, reads 0.342% on VDD
-and 0.311% on VSS against 0.8%. The top has no routed database yet, so
-sign-off has not judged it.
+and 0.311% on VSS against 0.8%. Sign-off's whole run of the top (top-9) did
+not judge the top's drop, because its power settings still held the SRAMs'
+top-up, which applies only where the layout holds the SRAMs. The entry has
+been removed, and the check has not yet been run again.
 
 ``make check-ir`` (``scripts/ir_peak.sh``) derives P_peak of each level from
 the workload's peak window, the window that sign-off's power check reads
@@ -182,9 +190,8 @@ the higher figure, is added to the top's worst drop at the spine cells or at
 the partitions' pins.
 
 We ran it on face-7's final database (``build/hxe_face/final/final.odb``)
-and top-8's global-route database (``build/top8/5_global_route.odb``), whose
-signal parasitics are estimated from placement. The window is 442 to
-1,521 ns, 1,079 cycles.
+and top-9's final database, with parasitics extracted from the routing of
+both. The window is 442 to 1,521 ns, 1,079 cycles.
 
 =========================== ============= ========== =========== ==============
 partition copy              window cells  adds       half duty   counted power
@@ -197,19 +204,21 @@ partition copy              window cells  adds       half duty   counted power
 
 The scale of both streaming copies is 5.78, set by the adds (1/0.173). The
 cells of each rise from 13.6 to 23.3 mW, and about 28,000 of its pins are
-held at one transition a cycle. The spine's cells rise from 23.44 mW in the
-window to 54.34 mW at the same scale, which gives 191.55 mW for the top with
-two faces streaming and four at 15.63 mW.
+held at one transition a cycle. The spine's cells rise from 18.75 mW in the
+window to 40.45 mW at the same scale, which gives 177.67 mW for the top with
+two faces streaming and four idle.
 
 ===== =============================== ============================ ========
 rail  top (bumps to partition pins)   partition (pins to cells)    sum
 ===== =============================== ============================ ========
-VDD   2.67%, at ``u_face_xn``'s pins  0.37%                        3.04%
+VDD   2.67%, at ``u_face_zn``'s pins  0.37%                        3.04%
 VSS   2.83%, at ``u_face_yp``'s pins  0.37%                        3.20%
 ===== =============================== ============================ ========
 
-Both rails still miss 3%, by 0.04 and 0.20 points, against 3.62% and 3.87%
-from the former estimate at an activity of 0.5 on every net. The figure is
+Both rails still miss 3%, by 0.04 and 0.20 points. Top-8's global-route
+database gave the same figures, with the spine at 54.34 mW. The worst points
+are the partitions' pins, whose drop follows the partitions' power more than
+the spine's. The figure is
 an upper bound of the defined peak in three ways. One scale, set by the
 adds, is applied to every data net of a copy, although the slab halves only
 need 2.84. Random data toggles half as often as the one transition a cycle
@@ -221,8 +230,8 @@ script's report (``build/checks/ir/ir_peak.rpt``).
 
 Not done yet:
 
-- The top's final database does not exist, so the top was judged on top-8's
-  global-route database without extracted parasitics.
+- Top-9's grid still has the full-width stacks on every rail (see above),
+  which top-11 removes. The check has not been run on a grid without them.
 - No split of the scale by unit (adder, slab halves, link ports) was made,
   because the flat netlist does not name the combinational cells by unit.
 - Only the typical corner at 0.7 V was analysed.

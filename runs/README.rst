@@ -27,6 +27,7 @@ top-6    clock tree repair  +0.8       0         -21.1     0         none   115,
 top-7    global route       -1.6       -1.6      -23.6     stopped   none   117,066    not read
 top-8    global route       +3.3       0         -97.2     0         32,444 not read   67,464
 top-9    routed, 3 passes   -2.5       -9.9      -1.3      0         4,088  117,574    75,286
+top-10   hold stage         -15.3      -622.0    +10.0     0         none   117,428    70,214
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -97,7 +98,17 @@ top-9    routed, 3 passes   -2.5       -9.9      -1.3      0         4,088  117,
   tie and slew repair after the tree, the hold stage after global route, and
   detailed routing stopped after three passes. Slack is the flow's view after
   the hold stage, area that of global route, and the DRC column the router's
-  count after its third pass. See ``top_second_pass.rst``.
+  count after its third pass. See ``top_second_pass.rst``. Its whole
+  sign-off run gives ``SIGNOFF FAIL``, see ``top_signoff_whole.rst``.
+
+- top-10: the flow as at ed31734 from synthesis (``-nofsm``), with the link
+  port buffers kept out of the grid port fence and the strips' supply stacks
+  two cuts wide. Slack is the flow's view after the hold stage and area that
+  of global route. Its detailed route was stopped in the first pass once the
+  strips' stacks were found on every spine rail as well.
+- top-11: top-10's floorplan with the strips' supply shapes clipped to the
+  strips (5987a19), run from the grid on. It had not reached the hold stage
+  when this pass stopped. See ``top_signoff_whole.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

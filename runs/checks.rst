@@ -59,8 +59,9 @@ check-scan-top      44 chains, 10,926 top flops, every chain shifts exactly  PAS
 
 The IR figures equal those read on top-8's global-route database to the
 second decimal, with the worst points at the same places (u_face_zn for VDD,
-u_face_yp for VSS). We have not looked into why the routed top gives the same
-drop.
+u_face_yp for VSS). Both lie at partitions' pins, where the drop depends
+mostly on the partitions' power, which is the same in both runs, while the
+spine's fell from 54.34 to 40.45 mW.
 
 Flat timing reads setup 88 ps worse at SS than sign-off's timing by the
 partition's Liberty view (-51.4 ps); we have not split the difference.

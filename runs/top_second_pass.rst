@@ -196,4 +196,6 @@ bits of ``apb_pwdata`` unread. The register map leaves them unused, so they
 are now listed in the configuration with that reason. The rtl check is a new
 miss, listed in ``signoff/pending``: the five output bits that differ are
 exactly the bits at or above 14 that the ID register sets, and 198 registers
-of the RTL have no partner in the netlist. We have not found the cause yet.
+of the RTL have no partner in the netlist. The cause (state machines recoded
+and registers merged by synthesis) is in ``top_signoff_whole.rst``, with the
+whole sign-off run that followed.
