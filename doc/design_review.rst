@@ -69,8 +69,8 @@ First review
        floor.
      - ``make check-ir`` (``scripts/ir_peak.sh``), which scales the peak
        window's simulated activity to one access per slab half and one add
-       per cycle, macros at 3.5 mW; on the partition's final database and
-       top-8's global-route database it reads 3.04% (VDD) and 3.20% (VSS)
+       per cycle, macros at 3.5 mW; on the final databases of both levels
+       (face-7, top-9) it reads 3.04% (VDD) and 3.20% (VSS)
        against 3%, a miss, with one scale on every data net (an upper bound)
    * - R7
      - Reads outstanding at a core reset answer a new exchange.
@@ -117,7 +117,9 @@ Second review
      - high
      - The partition gate is forced open while the partition is in reset, and
        the minimum reset length includes the edges that clear it.
-     - every run of sign-off's gate simulation starts from random state; run
+     - every run of sign-off's gate simulation starts from random state
+       (passes at the partition; at the top every run stops first on a
+       partition assertion, see the top's sign-off record); run
        ``test=resets`` starts from a random state
    * - S2
      - The minimum reset length left out the reset skew between nodes, so a

@@ -139,10 +139,13 @@ Results
 
 Sign-off's check on the partition's routed database (face-7), at the peak
 window's 23.77 mW with the macros topped up to 3.5 mW, reads 0.342% on VDD
-and 0.311% on VSS against 0.8%. Sign-off's whole run of the top (top-9) did
-not judge the top's drop, because its power settings still held the SRAMs'
-top-up, which applies only where the layout holds the SRAMs. The entry has
-been removed, and the check has not yet been run again.
+and 0.311% on VSS against 0.8%. On the top's routed database (top-9), at
+the window's 170.3 mW (142.6 mW of it in the six partitions), it reads
+1.495% on VDD at ``u_face_zn`` and 1.540% on VSS at ``u_face_yp`` against
+1.6%, fed only at the bumps' 486 points per rail. That run judged power and
+ir alone, because the whole run had stopped on the SRAMs' top-up in the
+top's power settings, which applies only where the layout holds the SRAMs
+and has been removed.
 
 ``make check-ir`` (``scripts/ir_peak.sh``) derives P_peak of each level from
 the workload's peak window, the window that sign-off's power check reads

@@ -252,6 +252,16 @@ three random starts and from all ones, since the bench gives the resets a
 falling edge 50 ps after time 0 (a reset held low from time 0 gave a random
 start no edge to act on).
 
+At the top (top-9's synthesized and final netlists, the partitions as RTL)
+every gate simulation run stops at the first clock edges from each random
+start, on the partition assertion ``forward_in_block``. The partition's
+assertions stand down on its reset register, which still holds its random
+start at that edge. From all ones all 24 runs pass on both netlists, and run
+bist on the final netlist ends with BIST_STATUS 0x2 (done, no fail) 2,620
+cycles after its command. The fix waits for a new partition layout, because
+the assertions reach the partition's synthesis
+(``runs/top_signoff_whole.rst``).
+
 The top's survivors were a clock-gate enable held open (power only), a reset
 synchronizer stage stuck at 1, a zn transmit block term and a zn disabled-face
 term. The disabled run has since gained a fold with zn disabled.

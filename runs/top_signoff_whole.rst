@@ -29,8 +29,11 @@ electrical            open     194 pins over the slew limit at SS
 routing               FAIL     1,645 shorts, 26 rule items
 drc                   FAIL     13 rules, 15,074 V6 spacing errors first
 lvs                   FAIL     73 shorts
-gatesim               FAIL     24 of 24 items, at the first clock edges
-power, ir             FAIL     stopped on ``power.macro_mw`` (no SRAM at the top)
+gatesim               FAIL     24 of 24 items from random starts; all pass
+                               from all ones
+power, ir             FAIL     stopped on ``power.macro_mw`` (no SRAM at the top);
+                               alone after its removal: PASS, 170.3 mW,
+                               VDD 1.495%, VSS 1.540% against 1.6%
 record                FAIL     the pending row for the record, now removed
 ===================== ======== ===================================================
 
@@ -135,8 +138,14 @@ other five copies are RTL too, passes. Adding ``!rst_n`` to the assertions'
 disable condition should mend it (not simulated), but the assertions reach
 the partition's synthesis, which then gave 17,862 cells instead of 17,642, so the change
 needs a new partition layout. It is not made, and the miss stands in
-``signoff/pending``. BIST on the top's final netlist is therefore not shown
-by sign-off yet.
+``signoff/pending``. From all ones every run passes on both netlists, and
+run bist on the final netlist reads:
+
+::
+
+    run bist on vectors tests/cases/seed1, pclk 10.00 ns
+    BIST done 2620 cycles after its command, BIST_STATUS 00000002
+    BENCH PASS
 
 Top-10
 ------
