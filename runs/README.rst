@@ -28,6 +28,7 @@ top-7    global route       -1.6       -1.6      -23.6     stopped   none   117,
 top-8    global route       +3.3       0         -97.2     0         32,444 not read   67,464
 top-9    routed, 3 passes   -2.5       -9.9      -1.3      0         4,088  117,574    75,286
 top-10   hold stage         -15.3      -622.0    +10.0     0         none   117,428    70,214
+top-11   hold stage         -2.1       -2.1      +7.6      0         none   117,428    71,870
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -107,8 +108,9 @@ top-10   hold stage         -15.3      -622.0    +10.0     0         none   117,
   of global route. Its detailed route was stopped in the first pass once the
   strips' stacks were found on every spine rail as well.
 - top-11: top-10's floorplan with the strips' supply shapes clipped to the
-  strips (5987a19), run from the grid on. It had not reached the hold stage
-  when this pass stopped. See ``top_signoff_whole.rst``.
+  strips (5987a19), run from the grid on. Slack is the flow's view after the
+  hold stage. Its detailed route had not ended when
+  this pass stopped. See ``top_signoff_whole.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

@@ -147,33 +147,40 @@ run bist on the final netlist reads:
     BIST done 2620 cycles after its command, BIST_STATUS 00000002
     BENCH PASS
 
-Top-10
-------
+Top-10 and top-11
+-----------------
 
 Top-10 ran the flow as at ed31734 from synthesis, on face-7's views, with
 the placement fix, ``-nofsm`` and two-cut stacks, which still stood on every
 spine rail. Its detailed route was stopped in its first pass once the
 spine's stacks had been found. Up to the hold stage it read:
 
-===================== ============== ==============
-figure                top-9          top-10
-===================== ============== ==============
-setup after placement +23.7 ps       +21.4 ps
-setup after the tree  +0.4 ps        -21.7 ps
-global route          no overflow    no overflow
-wirelength            1,000,347 um   927,420 um
-M3 use                22.8%          17.7%
-hold cells            3,083          149
-setup, hold stage     -2.5 ps        -15.3 ps
-hold, hold stage      -1.3 ps        +10.0 ps
-shift hold, GR        -51.3 ps       -39.2 ps
-shift hold, hold st.  +10.0 ps       -20.3 ps
-cells, hold stage     75,286         70,214
-===================== ============== ==============
+===================== ============ ============ ============
+figure                top-9        top-10       top-11
+===================== ============ ============ ============
+setup after placement +23.7 ps     +21.4 ps     +21.4 ps
+setup after the tree  +0.4 ps      -21.7 ps     -21.7 ps
+global route          no overflow  no overflow  no overflow
+wirelength            1,000,347 um 927,420 um   927,364 um
+M3 use                22.8%        17.7%        17.6%
+setup, global route   -2.5 ps      -15.3 ps     -2.1 ps
+hold, global route    -73.8 ps     -10.9 ps     -27.3 ps
+shift hold, GR        -51.3 ps     -39.2 ps     -42.0 ps
+hold cells            3,083        149          1,805
+setup, hold stage     -2.5 ps      -15.3 ps     -2.1 ps
+hold, hold stage      -1.3 ps      +10.0 ps     +7.6 ps
+shift hold, hold st.  +10.0 ps     -20.3 ps     -11.3 ps
+cells, hold stage     75,286       70,214       71,870
+===================== ============ ============ ============
+
+Top-11 (flow as at 5987a19) runs from top-10's floorplan with the strip
+grids' shapes clipped. Its placement and tree equal top-10's. Its detailed
+route started on 12 threads at the end of this pass and is not part of
+it.
 
 Setup after the tree is worse: the grid port registers behind
 ``grid_wr_ready`` (design-review finding R8) are clocked at 601 ps against a
 mean of 723 ps, so their input budget loses 122 ps, and repair stopped at
 -22.8 ps. The hold stage places its cells by ``func`` timing alone. In top-9
-those cells also mended shift hold, and in top-10, with 149 cells against
-3,083, shift hold stays at -20.3 ps. Both are for the next pass.
+those cells also mended shift hold, and in top-10 and top-11, with fewer
+cells, shift hold stays at -20.3 and -11.3 ps. Both are for the next pass.
