@@ -69,6 +69,12 @@ module hxe_face
     reset <= !rst_n;
   end
 
+  // The assertions stand down from rst_n itself as well: at the first clock edge after power-up the reset
+  // register still holds its start state, and gate simulation from a random start judged them there
+  // (sign-off's gatesim at the top, forward_in_block at 1 ns). No logic reads this signal.
+  logic checks_off;
+  assign checks_off = reset || !rst_n;
+
   // CONTROL PIN REGISTERS
   // These stay on the free-running clock, because a start opens the compute gate.
   logic [1:0] axis;
@@ -161,7 +167,7 @@ module hxe_face
   assign receive_read_index = add_read ? data_index : copy_index;
   assign issue_tag = add_read ? data_tag : copy_tag;
 
-  slots_apart: assert property (@(posedge compute_clk) disable iff (reset) !(add_read && copy_valid));
+  slots_apart: assert property (@(posedge compute_clk) disable iff (checks_off) !(add_read && copy_valid));
 
   // RECEIVE PORT AND FIFO
   logic                       link_valid;
@@ -197,6 +203,7 @@ module hxe_face
     .clk         (clk),
     .compute_clk (compute_clk),
     .reset       (reset),
+    .checks_off  (checks_off),
     .write       (link_valid),
     .write_data  (link_data),
     .pop         (fifo_pop),
@@ -245,6 +252,7 @@ module hxe_face
   hxe_slab u_slab (
     .compute_clk          (compute_clk),
     .reset                (reset),
+    .checks_off           (checks_off),
     .scan_en              (scan_en),
     .receive_write        (fifo_pop),
     .receive_write_index  (receive_position),
@@ -284,6 +292,7 @@ module hxe_face
     .clk               (clk),
     .compute_clk       (compute_clk),
     .reset             (reset),
+    .checks_off        (checks_off),
     .start             (start),
     .face_enabled      (face_enabled),
     .tx_data           (tx_data),

@@ -5,6 +5,7 @@ module hxe_face_tx
   input  logic                 clk,
   input  logic                 compute_clk,
   input  logic                 reset,
+  input  logic                 checks_off,   // assertions only: reset, or rst_n low before the reset register has taken it
   input  logic                 start,
   input  logic                 face_enabled,
 
@@ -158,13 +159,13 @@ module hxe_face_tx
   end
 
   // CHECKS
-  credit_before_flit: assert property (@(posedge clk) disable iff (reset)
+  credit_before_flit: assert property (@(posedge clk) disable iff (checks_off)
     !consume || credit_available);
-  credit_count_bound: assert property (@(posedge clk) disable iff (reset)
+  credit_count_bound: assert property (@(posedge clk) disable iff (checks_off)
     !(credit_return && (credit_count == CREDIT_WIDTH'(RX_FIFO_DEPTH)) && !consume));
-  forward_in_block: assert property (@(posedge compute_clk) disable iff (reset)
+  forward_in_block: assert property (@(posedge compute_clk) disable iff (checks_off)
     !forward_valid || (running && position_in_block && (block_offset < reserved)));
-  forward_after_read: assert property (@(posedge compute_clk) disable iff (reset)
+  forward_after_read: assert property (@(posedge compute_clk) disable iff (checks_off)
     !(forward_valid && read_pending));
 
 endmodule

@@ -5,6 +5,7 @@ module hxe_rx_fifo
   input  logic                 clk,
   input  logic                 compute_clk,
   input  logic                 reset,
+  input  logic                 checks_off,   // assertions only: reset, or rst_n low before the reset register has taken it
 
   input  logic                 write,
   input  logic [WORD_BITS-1:0] write_data,
@@ -65,7 +66,7 @@ module hxe_rx_fifo
   assign read_data = storage[read_pointer];
 
   // CHECKS
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (reset)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (checks_off)
     !(write && same_entry && (write_lap != read_lap)));
 
 endmodule

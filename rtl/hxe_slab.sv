@@ -4,6 +4,7 @@ module hxe_slab
 (
   input  logic                       compute_clk,
   input  logic                       reset,
+  input  logic                       checks_off,   // assertions only: reset, or rst_n low before the reset register has taken it
   input  logic                       scan_en,
 
   // RECEIVE HALF
@@ -105,7 +106,7 @@ module hxe_slab
   );
 
   // CHECKS
-  receive_one_access: assert property (@(posedge compute_clk) disable iff (reset) !(receive_write && receive_read));
-  transmit_one_access: assert property (@(posedge compute_clk) disable iff (reset) !(transmit_write && transmit_read));
+  receive_one_access: assert property (@(posedge compute_clk) disable iff (checks_off) !(receive_write && receive_read));
+  transmit_one_access: assert property (@(posedge compute_clk) disable iff (checks_off) !(transmit_write && transmit_read));
 
 endmodule
