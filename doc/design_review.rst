@@ -118,8 +118,8 @@ Second review
      - The partition gate is forced open while the partition is in reset, and
        the minimum reset length includes the edges that clear it.
      - every run of sign-off's gate simulation starts from random state
-       (passes at the partition; at the top every run stops first on a
-       partition assertion, see the top's sign-off record); run
+       (passes at both levels, at the top with the partition assertions as
+       at 950c5f4); run
        ``test=resets`` starts from a random state
    * - S2
      - The minimum reset length left out the reset skew between nodes, so a

@@ -348,8 +348,25 @@ Dovecote-HXE power grid).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 50dd8a4, the last change to ``rtl/``. The first
-full layout pass of both levels called for no further RTL change: its misses
-were settled in the flows, the constraints and the testbench. A later change to
-``rtl/`` needs a reason from a report, a review finding or a failing test, and
-is listed here with that reason and its commit.
+The RTL is frozen at commit 50dd8a4. The first full layout pass of both
+levels settled most of its misses in the flows, the constraints and the
+testbench. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and is listed here with that reason and its commit.
+
+=========== ================================ =================================
+commit      change                           reason
+=========== ================================ =================================
+950c5f4     The partition's assertions also  Sign-off's gate simulation of
+            stand down while ``rst_n`` is    the top stopped every run from a
+            low (``checks_off``), not only   random start at the first clock
+            on the reset register. No logic  edges on ``forward_in_block``:
+            reads the new signal.            the partition runs as RTL there,
+                                             and its reset register still
+                                             held its start state. With the
+                                             change all 24 items pass on
+                                             top-9's netlists.
+=========== ================================ =================================
+
+The assertions reach the partition's synthesis, which gives 17,862 cells
+with this change against 17,642 before, so the partition's layout (face-7)
+predates the RTL and must be rebuilt.

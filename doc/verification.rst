@@ -256,10 +256,11 @@ At the top (top-9's synthesized and final netlists, the partitions as RTL)
 every gate simulation run stops at the first clock edges from each random
 start, on the partition assertion ``forward_in_block``. The partition's
 assertions stand down on its reset register, which still holds its random
-start at that edge. From all ones all 24 runs pass on both netlists, and run
+start at that edge. The assertions now also stand down while ``rst_n`` is
+low (950c5f4), and the check then passes all 24 items from every start. Run
 bist on the final netlist ends with BIST_STATUS 0x2 (done, no fail) 2,620
-cycles after its command. The fix waits for a new partition layout, because
-the assertions reach the partition's synthesis
+cycles after its command. The partition's layout must be rebuilt for the
+change, because the assertions reach its synthesis
 (``runs/top_signoff_whole.rst``).
 
 The top's survivors were a clock-gate enable held open (power only), a reset

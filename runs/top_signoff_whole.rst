@@ -30,15 +30,16 @@ routing               FAIL     1,645 shorts, 26 rule items
 drc                   FAIL     13 rules, 15,074 V6 spacing errors first
 lvs                   FAIL     73 shorts
 gatesim               FAIL     24 of 24 items from random starts; all pass
-                               from all ones
+                               from all ones, and from every start with the
+                               RTL as at 950c5f4
 power, ir             FAIL     stopped on ``power.macro_mw`` (no SRAM at the top);
                                alone after its removal: PASS, 170.3 mW,
                                VDD 1.495%, VSS 1.540% against 1.6%
 record                FAIL     the pending row for the record, now removed
 ===================== ======== ===================================================
 
-We traced five of the misses to their causes, and four are fixed in the
-flow and the configuration. Top-11 carries the fixes from synthesis. It was
+We traced five of the misses to their causes and fixed them in the flow,
+the configuration and, for one, the RTL's assertions. Top-11 carries the fixes from synthesis. It was
 not routed when this pass stopped, so none of them is yet shown by a
 sign-off run on a routed top.
 
@@ -134,12 +135,12 @@ At the top the partitions are simulated as their RTL, assertions included.
 Their assertions stand down on the partition's reset register, which takes
 ``rst_n`` on the first clock edge, and at that edge it still holds its random
 start value. We have not found why the partition's own gatesim, where the
-other five copies are RTL too, passes. Adding ``!rst_n`` to the assertions'
-disable condition should mend it (not simulated), but the assertions reach
-the partition's synthesis, which then gave 17,862 cells instead of 17,642, so the change
-needs a new partition layout. It is not made, and the miss stands in
-``signoff/pending``. From all ones every run passes on both netlists, and
-run bist on the final netlist reads:
+other five copies are RTL too, passes. The assertions now stand down while
+``rst_n`` is low as well (950c5f4). Sign-off's gatesim check, run alone with
+that RTL on top-9's two netlists, then passes all 24 items from every start.
+The assertions reach the partition's synthesis, which gave 17,862 cells
+instead of 17,642, so face-7's layout predates the change and the partition
+must be rebuilt. Run bist on the final netlist reads:
 
 ::
 
