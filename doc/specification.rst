@@ -369,4 +369,6 @@ commit      change                           reason
 
 The assertions reach the partition's synthesis, which gives 17,862 cells
 with this change against 17,642 before, so the partition's layout (face-7)
-predates the RTL and must be rebuilt.
+predates the RTL and must be rebuilt. Face-7's final netlist passes
+sign-off's rtl check against the changed RTL, and the top's synthesized
+netlist is the same with either.
