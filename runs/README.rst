@@ -109,8 +109,9 @@ top-11   hold stage         -2.1       -2.1      +7.6      0         none   117,
   strips' stacks were found on every spine rail as well.
 - top-11: top-10's floorplan with the strips' supply shapes clipped to the
   strips (5987a19), run from the grid on. Slack is the flow's view after the
-  hold stage. Its detailed route had not ended when
-  this pass stopped. See ``top_signoff_whole.rst``.
+  hold stage. Its detailed route left 1,932 violations after three passes
+  (4,088 for top-9); nothing after the route has run. See
+  ``top_signoff_whole.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

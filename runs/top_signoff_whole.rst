@@ -176,8 +176,19 @@ cells, hold stage     75,286       70,214       71,870
 
 Top-11 (flow as at 5987a19) runs from top-10's floorplan with the strip
 grids' shapes clipped. Its placement and tree equal top-10's. Its detailed
-route started on 12 threads at the end of this pass and is not part of
-it.
+route ran three passes on 12 threads (133 minutes) and left 1,932
+violations, against 4,088 for top-9:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 24319.
+    [INFO DRT-0199]   Number of violations = 3162.
+    [INFO DRT-0199]   Number of violations = 1932.
+
+Only one lies within 7 um of the north and south edges, against 1,222 in
+top-9. Most of the rest are on M2 in the spine (408 end-of-line keep-out,
+233 recheck) and 189 V4 cut spacing. Extraction, ECO and sign-off of
+top-11 were not run in this pass.
 
 Setup after the tree is worse: the grid port registers behind
 ``grid_wr_ready`` (design-review finding R8) are clocked at 601 ps against a
