@@ -25,3 +25,10 @@ uncertainty_ns = [0.008, 0.030]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Outline at 53% utilization: 9,343 um2 of cells, taps and macros over the
+# core, 51 to 55% allowed, with the 2.16 um margin around the core.
+[[goal]]
+figure = "die_area_um2"
+min = 18150
+max = 19500
