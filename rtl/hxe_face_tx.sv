@@ -5,7 +5,9 @@ module hxe_face_tx
   input  logic                 clk,
   input  logic                 compute_clk,
   input  logic                 reset,
+`ifndef SYNTHESIS
   input  logic                 checks_off,   // assertions only: reset, or rst_n low before the reset register has taken it
+`endif
   input  logic                 start,
   input  logic                 face_enabled,
 
@@ -158,6 +160,7 @@ module hxe_face_tx
     end
   end
 
+`ifndef SYNTHESIS
   // CHECKS
   credit_before_flit: assert property (@(posedge clk) disable iff (checks_off)
     !consume || credit_available);
@@ -167,5 +170,6 @@ module hxe_face_tx
     !forward_valid || (running && position_in_block && (block_offset < reserved)));
   forward_after_read: assert property (@(posedge compute_clk) disable iff (checks_off)
     !(forward_valid && read_pending));
+`endif
 
 endmodule

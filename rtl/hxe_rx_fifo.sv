@@ -5,7 +5,9 @@ module hxe_rx_fifo
   input  logic                 clk,
   input  logic                 compute_clk,
   input  logic                 reset,
+`ifndef SYNTHESIS
   input  logic                 checks_off,   // assertions only: reset, or rst_n low before the reset register has taken it
+`endif
 
   input  logic                 write,
   input  logic [WORD_BITS-1:0] write_data,
@@ -65,8 +67,10 @@ module hxe_rx_fifo
   assign empty = same_entry && (write_lap == read_lap);
   assign read_data = storage[read_pointer];
 
+`ifndef SYNTHESIS
   // CHECKS
   fifo_no_overflow: assert property (@(posedge clk) disable iff (checks_off)
     !(write && same_entry && (write_lap != read_lap)));
+`endif
 
 endmodule
