@@ -157,6 +157,9 @@ face-image: runs/hxe_face_placed.png
 # OWN CHECKS
 include scripts/checks.mk
 
+# HAND-OFF VIEWS
+-include flow/handoff.mk
+
 # MODELS
 # Murphi models of the link and of corner forwarding; run outside CI (about 4 minutes).
 .PHONY: model model-check

@@ -33,7 +33,7 @@ output_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["dsp_*", "sum_*", "fwd_*", "ctl_*", "bist_*", "rst_n"]
-input_ns = [0.0, 0.45]
+input_ns = [0.03, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]

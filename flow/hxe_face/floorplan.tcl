@@ -15,8 +15,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # SIZE
-# Standard-cell area from synthesis, with each flop at its scan twin's area, grown for repair and the clock tree.
-set growth 0.15
+# Standard-cell area from synthesis, with each flop at its scan twin's area, grown for repair, hold and the
+# clock tree. Face-7 grew 28% with 4,356 hold buffers and ended at 55.2%; the spine's hold budget takes most
+# of those away.
+set growth 0.22
 set utilization 0.53
 set macro_master fakeram_256x128
 set db [ord::get_db]
