@@ -134,6 +134,25 @@ foreach bterm [$block getBTerms] {
 }
 puts "pins: [dict get $sides north] north, [dict get $sides south] south"
 
+# Spine pins clear of the top's spine straps on M5, 0.300 to 0.612 um past every 5.4 um from the west
+# edge, with one track on each side.
+set covered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[$shape yMin] != [$die yMin] || [[$shape getTechLayer] getName] ne "M5"} continue
+      set centre [expr {([$shape xMin] + [$shape xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+      set phase [expr {fmod($centre - [$die xMin] / double([$block getDbUnitsPerMicron]), 5.4)}]
+      if {$phase >= 0.216 && $phase <= 0.696} {
+        incr covered
+        if {$covered <= 5} { fail "pin [$bterm getName] at x $centre um lies under the top's spine straps" }
+      }
+    }
+  }
+}
+puts "pins under spine straps: $covered"
+
 # LAYERS
 # Signals to M6, supplies alone on M7.
 set layers {}

@@ -98,16 +98,29 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # PINS
 # Link pins on the north edge and spine pins on the south edge, on M5 tracks. Data buses interleave by bit,
 # so that the bits of one lane leave the edge together. Control sits in the middle of each edge.
-proc spread_pins {names y} {
-  global die_width
+#
+# The top's spine grid has M5 straps from 0.300 to 0.612 um past every 5.4 um, counted from our west edge,
+# since the top sets its columns on that pitch. Spine pins keep one track clear of them on each side, so that
+# every pin has a straight way in from the spine (top-9 left 200 shorts at pins under those straps).
+set strap_pitch 5.4
+set strap_keepout {0.216 0.696}
+
+proc spread_pins {names y {keepout {}}} {
+  global die_width strap_pitch
   set first 0.012
   set pitch 0.048
-  set tracks [expr {int(($die_width - 2 * $first) / $pitch)}]
-  set step [expr {max(1, $tracks / ([llength $names] + 1))}]
-  set start [expr {($tracks - $step * ([llength $names] - 1)) / 2}]
+  set tracks {}
+  for {set track 0} {$first + $track * $pitch <= $die_width - $first} {incr track} {
+    set x [expr {$first + $track * $pitch}]
+    set phase [expr {fmod($x, $strap_pitch)}]
+    if {[llength $keepout] && $phase >= [lindex $keepout 0] && $phase <= [lindex $keepout 1]} continue
+    lappend tracks $x
+  }
+  set step [expr {max(1, [llength $tracks] / ([llength $names] + 1))}]
+  set start [expr {([llength $tracks] - $step * ([llength $names] - 1)) / 2}]
   set index 0
   foreach name $names {
-    set x [expr {$first + ($start + $step * $index) * $pitch}]
+    set x [lindex $tracks [expr {$start + $step * $index}]]
     place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.192} -force_to_die_boundary
     incr index
   }
@@ -142,7 +155,7 @@ for {set chain [expr {$chains - 1}]} {$chain >= 0} {incr chain -1} {
   set at [expr {int(($chain + 0.5) * [llength $south] / $chains)}]
   set south [linsert $south $at "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
-spread_pins $south 0
+spread_pins $south 0 $strap_keepout
 
 set placed [llength [concat $north $south]]
 if {$placed != [llength [get_ports *]]} {

@@ -1,5 +1,5 @@
 source $::env(HXE_TOP_FLOW)/libraries.tcl
-read_db $::env(TOP_RESULTS)/3_3_strips.odb
+read_db $::env(TOP_RESULTS)/3_2_place.odb
 set sdc $::env(HXE_TOP_FLOW)/func.sdc
 read_sdc $sdc
 # scan_en stays free in the flow, so that the chains' shift paths get hold repair (see place.tcl).

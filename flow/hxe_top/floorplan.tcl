@@ -20,11 +20,17 @@ set face_width [um [$face_master getWidth]]
 set face_height [um [$face_master getHeight]]
 set row_height 0.270
 set channel 6.0                    ;# between columns
-set strip_rows 8                   ;# link port buffers between die edge and partition
-set edge [expr {($strip_rows + 3) * $row_height}]
+set edge [expr {4 * $row_height}]  ;# link pins to the partition's edge
 set spine_rows 224                 ;# 60.48 um for about 1,100 bus wires on M4 and M6
 set spine_height [expr {$spine_rows * $row_height}]
 set core_gap 1.08                  ;# spine rows stop short of the partitions' pins
+
+# Columns stand a whole number of spine strap pitches (5.4 um) apart, so
+# that the spine's M5 straps meet every partition at the same place along
+# its edge, where it keeps its pins clear of them.
+set strap_pitch 5.4
+set column_pitch [expr {ceil(($face_width + $channel) / $strap_pitch) * $strap_pitch}]
+set channel [expr {$column_pitch - $face_width}]
 
 set site_width 0.054
 set die_width [expr {3 * $face_width + 2 * $channel + 2 * $edge}]
@@ -35,7 +41,7 @@ set spine_low [expr {$edge + $face_height}]
 set spine_high [expr {$spine_low + $spine_height}]
 
 # The core takes the whole die, so that it holds the partitions. Rows are
-# kept in the spine and in a strip along the north and south die edges.
+# kept in the spine only.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
@@ -46,7 +52,7 @@ source $platform/openRoad/make_tracks.tcl
 # row as drawn (links north); the - face is mirrored about x (links south).
 set column 0
 foreach axis {x y z} {
-  set x [expr {$edge + $column * ($face_width + $channel)}]
+  set x [expr {$edge + $column * $column_pitch}]
   place_macro -macro_name u_face_${axis}p -location [list $x $spine_high] -orientation R0
   place_macro -macro_name u_face_${axis}n -location [list $x $edge] -orientation MX
   incr column
@@ -58,23 +64,16 @@ foreach inst [$block getInsts] {
 # ROWS
 set spine_bottom [expr {round(($spine_low + $core_gap) * $dbu)}]
 set spine_top [expr {round(($spine_high - $core_gap) * $dbu)}]
-# A strip keeps one row clear of the die edge, where its rails could not be
-# tied up, and two rows clear of the partition.
-set south_bottom [expr {round($row_height * $dbu)}]
-set south_top [expr {round(($strip_rows + 1) * $row_height * $dbu)}]
-set north_bottom [expr {round(($die_height - ($strip_rows + 1) * $row_height) * $dbu)}]
-set north_top [expr {round(($die_height - $row_height) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $south_bottom && [$box yMax] <= $south_top} continue
-  if {[$box yMin] >= $north_bottom && [$box yMax] <= $north_top} continue
   if {[$box yMin] >= $spine_bottom && [$box yMax] <= $spine_top} continue
   odb::dbRow_destroy $row
 }
 
 # LINK PINS
 # Every link port goes on the die edge straight above or below the partition
-# pin that its net reaches, on the same layer.
+# pin that its net reaches, on the same layer. The net has no buffer at the
+# top: the partition's own port buffers meet the port limits.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "hxe_face"} continue
   foreach iterm [$inst getITerms] {

@@ -3,33 +3,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# pdngen lays a standard cell grid over the whole core. The core is therefore
-# narrowed to each group of rows in turn while its grid is built, and set
-# back to the die at the end.
-set south_top [$die yMin]
-set north_bottom [$die yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "hxe_face"} continue
-  set box [$inst getBBox]
-  if {[$inst getOrient] eq "MX"} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  }
+# pdngen lays a standard cell grid over the whole core, so the core is
+# narrowed to the spine's rows while the grid is built and set back to the
+# die at the end.
+set bottom {}
+set top {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {$bottom eq "" || [$box yMin] < $bottom} { set bottom [$box yMin] }
+  if {$top eq "" || [$box yMax] > $top} { set top [$box yMax] }
 }
-proc row_span {low high} {
-  set bottom {}
-  set top {}
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $low || [$box yMax] > $high} continue
-    if {$bottom eq "" || [$box yMin] < $bottom} { set bottom [$box yMin] }
-    if {$top eq "" || [$box yMax] > $top} { set top [$box yMax] }
-  }
-  set die [[ord::get_db_block] getDieArea]
-  return [odb::new_Rect [$die xMin] $bottom [$die xMax] $top]
-}
-set core [row_span $south_top $north_bottom]
+set core [odb::new_Rect [$die xMin] $bottom [$die xMax] $top]
 $block setCoreArea $core
 
 # SUPPLIES
@@ -64,7 +48,11 @@ proc strap_start {origin} {
 define_pdn_grid -name spine -voltage_domains CORE
 add_pdn_stripe -grid spine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid spine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# The M5 pairs start 0.300 um past each 5.4 um from the partitions' west
+# edges, which keep their spine pins clear of them.
+set face_x [lindex [[$block findInst u_face_xp] getLocation] 0]
+set m5_offset [expr {fmod($face_x / double($dbu) + 0.300, 5.4)}]
+add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 
@@ -105,53 +93,6 @@ foreach {row orient} {north R0 south MX} {
 
 pdngen
 
-# EDGE STRIPS
-# The rows that hold the link port buffers get rails, tied up to the M9
-# straps that pass over them. pdngen lays a strip grid's rails along every
-# row of the die and stacks vias up to M9 on each, so the new shapes outside
-# the strip are removed again. Left in top-9, the stacks stood on every
-# spine rail under every M9 strap, 1.6 um wide, and sign-off's deck read
-# 15,074 V6 spacing and 711 M7 width errors in them. In the strips each
-# stack is two cuts wide, at the M8-M9 cut pitch: at full width its M3 and
-# M4 landings closed a third of the strip's M3 tracks, and the router left
-# 1,222 M3 shorts with VDD and VSS on the link nets there.
-proc supply_wires {} {
-  set wires {}
-  foreach net {VDD VSS} {
-    lappend wires {*}[[[ord::get_db_block] findNet $net] getSWires]
-  }
-  return $wires
-}
-foreach {strip low high} [list south [$die yMin] $south_top north $north_bottom [$die yMax]] {
-  set rows [row_span $low $high]
-  $block setCoreArea $rows
-  set before [supply_wires]
-  pdngen -reset
-  set_voltage_domain -name CORE -power VDD -ground VSS
-  define_pdn_grid -name drawn -existing
-  define_pdn_grid -name $strip -voltage_domains CORE
-  add_pdn_stripe -grid $strip -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_stripe -grid $strip -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-  add_pdn_connect -grid $strip -layers {M1 M2}
-  add_pdn_connect -grid $strip -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
-  pdngen
-
-  set kept 0
-  set removed 0
-  foreach wire [supply_wires] {
-    if {[lsearch -exact $before $wire] >= 0} continue
-    foreach box [$wire getWires] {
-      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$centre >= [$rows yMin] && $centre <= [$rows yMax]} {
-        incr kept
-      } else {
-        odb::dbSBox_destroy $box
-        incr removed
-      }
-    }
-  }
-  puts "STRIP $strip kept $kept shapes, removed $removed outside its rows"
-}
 $block setCoreArea $die
 
 # BUMP LANDINGS

@@ -8,8 +8,13 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 
 # PORT BUFFERS
-# Each port gets a buffer of its own. Link buffers go to the strips between
-# the die edge and the partitions, the rest into the spine beside the pins.
+# Each spine port gets a buffer of its own, beside its pin. A link port's net
+# runs about 1 um straight to its partition's pin, whose own port buffer
+# meets the port limits (BUFx2 driver, 5 fF load), so the link nets are kept
+# from every buffering and repair.
+set link_nets [get_nets {link_*}]
+if {[llength $link_nets] != 3096} { error "expected 3,096 link nets, found [llength $link_nets]" }
+set_dont_touch $link_nets
 buffer_ports -inputs -outputs
 # buffer_ports leaves out the inputs that case analysis holds.
 foreach port {scan_en scan_mode} {

@@ -61,15 +61,10 @@ $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/2_3_scan.odb $(call stamps,$(TOP_FLOW)/
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/3_place.log; exit 1; }
 
-# EDGE ROWS
-$(TOP_BUILD)/3_3_strips.odb: $(TOP_BUILD)/3_2_place.odb $(call stamps,$(TOP_FLOW)/strips.tcl)
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/strips.tcl > $(TOP_BUILD)/logs/3_3_strips.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/3_3_strips.log; exit 1; }
-
 # CLOCK TREE
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/3_3_strips.odb $(call stamps,$(TOP_FLOW)/cts.tcl) $(call stamps,$(TOP_FLOW)/func.sdc)
+$(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/3_2_place.odb $(call stamps,$(TOP_FLOW)/cts.tcl) $(call stamps,$(TOP_FLOW)/func.sdc)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/4_1_cts_tree.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/4_1_cts_tree.log; exit 1; }
 
