@@ -69,14 +69,9 @@ module hxe_face
     reset <= !rst_n;
   end
 
-  // The assertions stand down from rst_n itself as well: at the first clock edge after power-up the reset
-  // register still holds its start state, and gate simulation from a random start judged them there
-  // (sign-off's gatesim at the top, forward_in_block at 1 ns). Synthesis never sees this signal, so an edit
-  // to the checks leaves the netlist unchanged.
-`ifndef SYNTHESIS
-  logic checks_off;
-  assign checks_off = reset || !rst_n;
-`endif
+  // The checks stand down from rst_n itself as well: at the first clock edge after power-up the reset register
+  // still holds its start state, and gate simulation from a random start judged them there (sign-off's gatesim
+  // at the top, forward_in_block at 1 ns).
 
   // CONTROL PIN REGISTERS
   // These stay on the free-running clock, because a start opens the compute gate.
@@ -170,9 +165,7 @@ module hxe_face
   assign receive_read_index = add_read ? data_index : copy_index;
   assign issue_tag = add_read ? data_tag : copy_tag;
 
-`ifndef SYNTHESIS
-  slots_apart: assert property (@(posedge compute_clk) disable iff (checks_off) !(add_read && copy_valid));
-`endif
+  slots_apart: assert property (@(posedge compute_clk) disable iff (reset || !rst_n) !(add_read && copy_valid));
 
   // RECEIVE PORT AND FIFO
   logic                       link_valid;
@@ -208,9 +201,7 @@ module hxe_face
     .clk         (clk),
     .compute_clk (compute_clk),
     .reset       (reset),
-`ifndef SYNTHESIS
-    .checks_off  (checks_off),
-`endif
+    .rst_n       (rst_n),
     .write       (link_valid),
     .write_data  (link_data),
     .pop         (fifo_pop),
@@ -259,9 +250,7 @@ module hxe_face
   hxe_slab u_slab (
     .compute_clk          (compute_clk),
     .reset                (reset),
-`ifndef SYNTHESIS
-    .checks_off           (checks_off),
-`endif
+    .rst_n                (rst_n),
     .scan_en              (scan_en),
     .receive_write        (fifo_pop),
     .receive_write_index  (receive_position),
@@ -301,9 +290,7 @@ module hxe_face
     .clk               (clk),
     .compute_clk       (compute_clk),
     .reset             (reset),
-`ifndef SYNTHESIS
-    .checks_off        (checks_off),
-`endif
+    .rst_n             (rst_n),
     .start             (start),
     .face_enabled      (face_enabled),
     .tx_data           (tx_data),

@@ -5,9 +5,7 @@ module hxe_face_tx
   input  logic                 clk,
   input  logic                 compute_clk,
   input  logic                 reset,
-`ifndef SYNTHESIS
-  input  logic                 checks_off,   // assertions only: reset, or rst_n low before the reset register has taken it
-`endif
+  input  logic                 rst_n,        // read by the checks alone, which stand down while it is low
   input  logic                 start,
   input  logic                 face_enabled,
 
@@ -160,16 +158,14 @@ module hxe_face_tx
     end
   end
 
-`ifndef SYNTHESIS
   // CHECKS
-  credit_before_flit: assert property (@(posedge clk) disable iff (checks_off)
+  credit_before_flit: assert property (@(posedge clk) disable iff (reset || !rst_n)
     !consume || credit_available);
-  credit_count_bound: assert property (@(posedge clk) disable iff (checks_off)
+  credit_count_bound: assert property (@(posedge clk) disable iff (reset || !rst_n)
     !(credit_return && (credit_count == CREDIT_WIDTH'(RX_FIFO_DEPTH)) && !consume));
-  forward_in_block: assert property (@(posedge compute_clk) disable iff (checks_off)
+  forward_in_block: assert property (@(posedge compute_clk) disable iff (reset || !rst_n)
     !forward_valid || (running && position_in_block && (block_offset < reserved)));
-  forward_after_read: assert property (@(posedge compute_clk) disable iff (checks_off)
+  forward_after_read: assert property (@(posedge compute_clk) disable iff (reset || !rst_n)
     !(forward_valid && read_pending));
-`endif
 
 endmodule

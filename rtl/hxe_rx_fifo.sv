@@ -5,9 +5,7 @@ module hxe_rx_fifo
   input  logic                 clk,
   input  logic                 compute_clk,
   input  logic                 reset,
-`ifndef SYNTHESIS
-  input  logic                 checks_off,   // assertions only: reset, or rst_n low before the reset register has taken it
-`endif
+  input  logic                 rst_n,        // read by the checks alone, which stand down while it is low
 
   input  logic                 write,
   input  logic [WORD_BITS-1:0] write_data,
@@ -67,10 +65,8 @@ module hxe_rx_fifo
   assign empty = same_entry && (write_lap == read_lap);
   assign read_data = storage[read_pointer];
 
-`ifndef SYNTHESIS
   // CHECKS
-  fifo_no_overflow: assert property (@(posedge clk) disable iff (checks_off)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (reset || !rst_n)
     !(write && same_entry && (write_lap != read_lap)));
-`endif
 
 endmodule

@@ -4,9 +4,7 @@ module hxe_slab
 (
   input  logic                       compute_clk,
   input  logic                       reset,
-`ifndef SYNTHESIS
-  input  logic                       checks_off,   // assertions only: reset, or rst_n low before the reset register has taken it
-`endif
+  input  logic                       rst_n,        // read by the checks alone, which stand down while it is low
   input  logic                       scan_en,
 
   // RECEIVE HALF
@@ -107,10 +105,8 @@ module hxe_slab
     .read_data  (transmit_read_data[WORD_BITS-1:HALF_BITS])
   );
 
-`ifndef SYNTHESIS
   // CHECKS
-  receive_one_access: assert property (@(posedge compute_clk) disable iff (checks_off) !(receive_write && receive_read));
-  transmit_one_access: assert property (@(posedge compute_clk) disable iff (checks_off) !(transmit_write && transmit_read));
-`endif
+  receive_one_access: assert property (@(posedge compute_clk) disable iff (reset || !rst_n) !(receive_write && receive_read));
+  transmit_one_access: assert property (@(posedge compute_clk) disable iff (reset || !rst_n) !(transmit_write && transmit_read));
 
 endmodule
