@@ -95,6 +95,59 @@ proc place_buffer {name driver x y {master ""}} {
   $inst setPlacementStatus PLACED
   return $net
 }
+
+# EARLY LEAVES
+# The builder leaves the leaves nearest the root well ahead of the rest: the grid port's registers were
+# clocked 122 ps before the register mean in top-10 and top-11, and the port budgets count from that mean.
+# A leaf whose registers arrive more than 15 ps before the mean at SS gets BUFx12 stages between its driver
+# and its registers, about 18 ps each, so that the spread of the register tree is set here and not by the
+# builder's clustering.
+proc leaf_arrivals {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict lappend leaves [[$iterm getNet] getName] [list $iterm [get_property $pin arrival_max_rise]]
+  }
+  return $leaves
+}
+set balanced 0
+for {set round 1} {$round <= 3} {incr round} {
+  set mean [register_mean]
+  set delayed 0
+  dict for {name members} [leaf_arrivals] {
+    set arrivals [lmap member $members {lindex $member 1}]
+    set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$early < 15} continue
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign [[[lindex $member 0] getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $members] / double($dbu)}]
+    set y [expr {$y / [llength $members] / double($dbu)}]
+    set driver [$block findNet $name]
+    set stages [expr {max(1, int(round($early / 18.0)))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set driver [place_buffer leaf_delay_[incr balanced] $driver $x $y]
+    }
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $driver
+    }
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts [format "EARLY LEAVES round %d: %d leaves delayed, mean was %.1f ps at SS" $round $delayed $mean]
+  if {!$delayed} break
+}
+puts "EARLY LEAVES $balanced delay buffers"
+set target [expr {[register_mean] - $insertion}]
+puts [format "PARTITION TARGET after the early leaves %.1f ps at SS" $target]
+
 set spine_middle [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set columns {}
 foreach inst $partitions {
@@ -177,6 +230,7 @@ foreach inst $partitions {
   }
   puts [format "PARTITION %-10s pin %.1f ps at SS, target %.1f ps, %d delay stages" $name $arrival $target $stages]
 }
+
 detailed_placement
 estimate_parasitics -placement
 foreach inst $partitions {
@@ -184,4 +238,9 @@ foreach inst $partitions {
   puts [format "PARTITION %-10s pin %.1f ps at SS after legalization" $name [get_property [get_pins $name/clk] arrival_max_rise]]
 }
 puts [format "REGISTERS mean %.1f ps at SS" [register_mean]]
+
+# CHAINS BY BRANCH
+source $::env(HXE_TOP_FLOW)/scan_stitch.tcl
+restitch_by_branch 36 43
+
 write_db $::env(TOP_RESULTS)/4_1_cts_tree.odb

@@ -1,3 +1,4 @@
+set corners {slow typical fast}
 source $::env(HXE_TOP_FLOW)/libraries.tcl
 read_db $::env(TOP_RESULTS)/5_global_route.odb
 set ::clock_tree_built 1
@@ -10,23 +11,30 @@ estimate_parasitics -global_routing
 set block [ord::get_db_block]
 file mkdir $::env(TOP_RESULTS)/reports
 
-# FUNCTION HOLD
+# HOLD IN BOTH MODES
 # repair_timing -hold under incremental routing reroutes after every buffer, and had not ended its first
 # pass over 1,672 endpoints after 15 minutes (top-9). Each short pin gets hold cells beside it instead, a round
-# at a time, and the round's new nets are routed together. scan_en is held at 0, since the SI pins have
-# their own cells (shift_hold.tcl). A pin takes a cell only while its setup slack covers the cell's delay at
-# SS with 5 ps to spare: in the first version of this stage, cells sized by the hold asked for at FF took
-# the grid port's write registers to -15.2 ps of setup (top-9).
+# at a time, and the round's new nets are routed together. Each round collects the short pins of both modes
+# at every corner: a stage that judged function alone left shift hold at -11.3 ps (top-11), on paths
+# between the two clocks, which shift runs as one. A pin takes a cell only while its function setup slack
+# covers the cell's delay at SS with 5 ps to spare: in the first version of this stage, cells sized by the
+# hold asked for at FF took the grid port's write registers to -15.2 ps of setup (top-9).
+proc load_mode {mode} {
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports {rst_n presetn}]
+  }
+  read_sdc $::env(HXE_TOP_FLOW)/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
 set margin 10.0
 # {need up to, cell, its delay at SS} in ps
 set cells {{8 BUFx2_ASAP7_75t_L 22} {20 HB1xp67_ASAP7_75t_L 30} {1000 HB4xp67_ASAP7_75t_L 60}}
 set report $::env(TOP_RESULTS)/reports/5_1_hold.txt
 set added 0
 set skipped {}
-proc short_pins {} {
-  global margin report
-  set pins [dict create]
-  foreach corner {fast slow} {
+proc short_pins {{pins {}}} {
+  global margin report corners
+  foreach corner $corners {
     report_checks -path_delay min -group_path_count 50000 -endpoint_path_count 1 -format end -corner $corner \
       -slack_max $margin > $report
     set file [open $report]
@@ -52,7 +60,14 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 for {set round 1} {$round <= 6} {incr round} {
+  load_mode shift
+  estimate_parasitics -global_routing
   set pins [short_pins]
+  set shift_pins [dict size $pins]
+  load_mode func
+  estimate_parasitics -global_routing
+  set pins [short_pins $pins]
+  puts [format "HOLD round %d: %d pins short in shift" $round $shift_pins]
   puts [format "HOLD round %d: %d pins under %.0f ps" $round [dict size $pins] $margin]
   if {![dict size $pins]} break
   global_route -start_incremental

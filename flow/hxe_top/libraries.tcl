@@ -2,10 +2,15 @@ set platform $::env(PLATFORM_DIR)
 set nldm $platform/lib/NLDM
 set face_views $::env(HXE_FACE_VIEWS)
 
-# The slow corner comes first, so reports without -corner read SS.
+# The slow corner comes first, so reports without -corner read SS. A stage
+# may ask for the typical corner as well.
 source $platform/liberty_suppressions.tcl
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {LVT SLVT} {
     foreach lib [list \
         asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \

@@ -78,3 +78,77 @@ proc stitch_top_chains {first last} {
     }
   }
 }
+
+# CHAIN ORDER BY CLOCK BRANCH
+# Sourced by cts.tcl once the tree is built. Each top chain keeps its flops but takes them one clock leaf
+# at a time, so that an SI pin is driven from a flop on its own branch wherever the chain does not change
+# leaf, and needs no hold cell there. Leaves follow the chain's first order, by the mean position of their
+# flops in it, and flops keep that order within a leaf. Top-9, stitched by location alone, put 11,738 hold
+# cells on SI pins.
+proc restitch_by_branch {first last} {
+  set block [ord::get_db_block]
+  set crossings 0
+  for {set index $first} {$index <= $last} {incr index} {
+    set start [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set net $start
+    set flops {}
+    while {1} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+          set next [$iterm getInst]
+          break
+        }
+      }
+      if {$next eq ""} break
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
+      if {[llength $flops] > 100000} { error "chain $index does not end" }
+    }
+    if {![llength $flops]} { error "chain $index has no flops from scan_in\[$index\]" }
+
+    # the chain's end, the scan_out port or its port buffer
+    set ends {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend ends $iterm }
+    }
+    set end_ports [$net getBTerms]
+    if {[llength $ends] + [llength $end_ports] != 1} {
+      error "chain $index ends on [llength $ends] pins and [llength $end_ports] ports"
+    }
+
+    set leaves [dict create]
+    set position 0
+    foreach inst $flops {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
+      incr position
+    }
+    set order {}
+    dict for {leaf members} $leaves {
+      set sum 0
+      foreach member $members { incr sum [lindex $member 0] }
+      lappend order [list [expr {double($sum) / [llength $members]}] $leaf]
+    }
+    set ordered {}
+    foreach entry [lsort -real -index 0 $order] {
+      foreach member [dict get $leaves [lindex $entry 1]] { lappend ordered [lindex $member 1] }
+    }
+
+    foreach inst $flops { [$inst findITerm SI] disconnect }
+    foreach iterm $ends { $iterm disconnect }
+    foreach port $end_ports { $port disconnect }
+    set previous $start
+    set previous_leaf ""
+    foreach inst $ordered {
+      [$inst findITerm SI] connect $previous
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} { incr crossings }
+      set previous_leaf $leaf
+      set previous [[$inst findITerm QN] getNet]
+    }
+    foreach iterm $ends { $iterm connect $previous }
+    foreach port $end_ports { $port connect $previous }
+    puts "SCAN chain $index: [llength $ordered] flops on [dict size $leaves] clock leaves"
+  }
+  puts "SCAN $crossings SI pins driven from another clock leaf"
+}
