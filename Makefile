@@ -148,8 +148,13 @@ runs/hxe_face_placed.png: $(FACE)/6_repair.odb $(call stamps,$(FACE_FLOW)/image.
 	IMAGE_STAGE=6_repair $(OPENROAD) $(FACE_FLOW)/image.tcl > $(FACE)/logs/image.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(FACE)/images/6_repair.boxes $@
 
+runs/hxe_face_final.png: $(FACE)/final/final.odb $(call stamps,$(FACE_FLOW)/image.tcl) $(call stamps,scripts/layout_image.py)
+	@mkdir -p $(FACE)/images
+	IMAGE_STAGE=final/final IMAGE_BOXES=$(FACE)/images/final.boxes $(OPENROAD) $(FACE_FLOW)/image.tcl > $(FACE)/logs/image_final.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py $(FACE)/images/final.boxes $@ "hxe_face final.odb"
+
 .PHONY: face-image
-face-image: runs/hxe_face_placed.png
+face-image: runs/hxe_face_placed.png runs/hxe_face_final.png
 
 # Room for the top level's flow.
 -include flow/hxe_top/top.mk

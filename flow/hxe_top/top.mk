@@ -91,11 +91,17 @@ $(TOP_BUILD)/5_1_hold.odb: $(TOP_BUILD)/5_global_route.odb $(call stamps,$(TOP_F
 	  || { tail -20 $(TOP_BUILD)/logs/5_1_hold.log; exit 1; }
 
 # PICTURE
-runs/hxe_top_placed.png: $(TOP_BUILD)/3_2_place.odb $(call stamps,$(TOP_FLOW)/image.tcl) $(call stamps,scripts/layout_image.py)
+TOP_IMAGE_SCRIPTS := $(call stamps,$(TOP_FLOW)/image.tcl) $(call stamps,flow/hxe_face/image.tcl) $(call stamps,scripts/layout_image.py)
+
+runs/hxe_top_placed.png: $(TOP_BUILD)/3_2_place.odb $(TOP_IMAGE_SCRIPTS)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/image.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(TOP_BUILD)/images/3_2_place.boxes $@
 
-top-image: runs/hxe_top_placed.png
+runs/hxe_top_routed.png: $(TOP_BUILD)/6_route.odb $(TOP_IMAGE_SCRIPTS)
+	$(TOP_ENV) IMAGE_STAGE=6_route $(TOP_OPENROAD) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/image_route.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py $(TOP_BUILD)/images/6_route.boxes $@ "hxe_top 6_route.odb"
+
+top-image: runs/hxe_top_placed.png runs/hxe_top_routed.png
 
 # REPORTS
 # Slack of the placed database in both modes, one session a mode, and the
