@@ -365,10 +365,19 @@ commit      change                           reason
                                              held its start state. With the
                                              change all 24 items pass on
                                              top-9's netlists.
+62c3698     The partition's checks take      The elaborated ``checks_off``
+            ``rst_n`` through plain ports    logic was removed in synthesis
+            and stand down on ``reset ||     but renumbered the cells around
+            !rst_n`` inside each assertion.  it, which moved later
+            ``checks_off`` goes.             optimizations: 17,862 cells
+                                             against 17,642. A guard around it
+                                             for synthesis is refused by
+                                             sign-off's design check.
 =========== ================================ =================================
 
-The assertions reach the partition's synthesis, which gives 17,862 cells
-with this change against 17,642 before, so the partition's layout (face-7)
-predates the RTL and must be rebuilt. Face-7's final netlist passes
-sign-off's rtl check against the changed RTL, and the top's synthesized
-netlist is the same with either.
+With 62c3698 the partition synthesizes to the same netlist as the RTL before
+950c5f4, 17,642 cells, identical but for source-line attributes (trial
+synthesis of both, build/synA3 and build/synB2). An edit to the checks alone
+therefore leaves the netlist unchanged. The front end drops every assertion
+(``--ignore-assertions``) and no other code reads ``rst_n`` in the three
+submodules.
