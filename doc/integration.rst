@@ -1,0 +1,415 @@
+Dovecote-HXE integration notes
+==============================
+
+The engine is handed over as one hard block, ``hxe_top``, which holds the six
+``hxe_face`` partitions and the spine logic between them. Chip integration
+places it whole, connects six link ports to their PHYs, the grid-memory port
+to the charge grid, the APB slave and the scan ports, and feeds it from the
+bump array above it. The partition's own views come with it, for flat timing
+and for checks that descend into the partitions.
+
+The engine is not signed off (see Open items below). Figures in these notes
+come from run face-7 (partition, ``build/hxe_face``, flow and RTL as at
+86a09ee) and run top-9 (top, ``build/hxe_top``, flow as at 51b41da) unless a
+line names another source. Views and clock figures of the top were written
+from those two final databases by the hand-off rules in
+``build/handoff_dev``, with the checkout at 62c3698 and the hand-off scripts
+not yet committed. Both levels will be rebuilt, and every figure here will be
+updated from the new runs.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each level's views into ``build/handoff/hxe_top`` and
+``build/handoff/hxe_face``. None of them is committed.
+
+========================== =====================================================
+file                       contents
+========================== =====================================================
+``LEVEL.gds``              layout, the partitions' layout included at the top
+``LEVEL.lef``              abstract: outline, pins, and every layer blocked
+``LEVEL_slow.lib``         timing model at SS (0.63 V, 100 C), ``func`` mode
+``LEVEL_typical.lib``      timing model at TT
+``LEVEL_fast.lib``         timing model at FF
+``LEVEL.v``                final netlist
+``LEVEL_CORNER.spef``      parasitics of the final routing, one per corner
+``LEVEL_func.sdc``         ``func`` constraints as read on the final layout
+``LEVEL_shift.sdc``        ``shift`` constraints as read on the final layout
+``MANIFEST``               each file with its size, SHA-256, run, commit and origin
+========================== =====================================================
+
+The partition's abstract, timing models, netlist and parasitics are those of
+its own flow (``make face-handoff``). The top's abstract and timing models are
+written by the hand-off in one OpenROAD session a corner, each on the top's
+final database with its parasitics and the partition's model of the same
+corner. The mode constraints are written by ``write_sdc`` after the mode's SDC
+has been read on the final layout, so each port budget already names the
+register that it counts from and no script of ours is needed to read them.
+
+The manifest takes the run name and commit from ``HANDOFF_FACE_RUN``,
+``HANDOFF_TOP_RUN``, ``HANDOFF_FACE_COMMIT`` and ``HANDOFF_TOP_COMMIT``. A
+file that the hand-off writes carries the checkout's commit, with ``+local``
+where its script or SDC differs from that commit. The manifest is refused if
+a file is missing or empty or does not hold the level by name, or if a
+Liberty model, abstract or netlist is cut off.
+
+Outline and pins
+----------------
+
+The outline is 450.846 x 316.98 um (142,909 um2). Signal pins are 0.3 um deep
+on the die edge. The partition is 144.288 x 125.28 um, with its link pins on
+the north edge and its spine pins on the south edge, both on M5.
+
+====== ======== ===================================================== ======= ===================
+edge   layer    ports                                                 pins    span (um)
+====== ======== ===================================================== ======= ===================
+north  M5       ``link_xp_*``, ``link_yp_*``, ``link_zp_*``           1,548   x 13.31 to 136.91,
+                                                                              163.60 to 287.20,
+                                                                              313.88 to 437.48
+south  M5       ``link_xn_*``, ``link_yn_*``, ``link_zn_*``           1,548   as north
+west   M4, M6   ``grid_*``, ``clk`` (y 158.32), ``rst_n`` (y 158.42)  544     y 129.32 to 187.66
+east   M4, M6   ``apb_*``, ``pclk`` (y 156.82), ``presetn``,          173     y 129.42 to 187.55
+                ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+====== ======== ===================================================== ======= ===================
+
+- Each face's 516 link pins stand in the x span of its own column, straight
+  above or below the partition that owns them, so its PHY belongs beside that
+  stretch of the edge. The x faces are in the west column, y in the middle
+  and z in the east.
+- The grid-memory port enters at the west end of the spine, so the charge
+  grid's port should lie to the west.
+- The abstract blocks M1 to M9 over the whole outline. No chip signal may
+  cross the block, and every connection is made at a pin.
+- We have built and checked the block in R0 only.
+
+Supply and bumps
+----------------
+
+The block has no supply ring and no supply pin on its edges. It is fed only
+through the bumps above it, on a 50 um checkerboard whose first bump is at
+(25, 25) um from the lower left corner. Bump ``(i, j)`` is at
+``(25 + 50 i, 25 + 50 j)`` um and carries VDD where ``i + j`` is even and VSS
+where it is odd.
+
+- 9 columns (x 25 to 425 um) and 6 rows (y 25 to 275 um), 54 bumps, 27 of
+  each net, each landing a 16 um square. The east 17.8 um and the north
+  34 um of the block have no bump.
+- Under each landing the block's supply pin is the part of two M9 straps of
+  the bump's net (1.6 um wide): 54 M9 rectangles for VDD and 54 for VSS in the
+  abstract. The chip's bump grid must land exactly on these 54 points.
+- Inside, M9 (vertical) and M8 (horizontal) carry a VDD and a VSS strap every
+  10 um and reach the partitions' M7 pins and the spine's grid (Dovecote-HXE
+  power grid, section Top level).
+
+Our drop analyses take the bump points as ideal sources, so the package and
+bump drop is the chip's. At 1.25 times P_peak (below) the block draws about
+317 mA at 0.7 V, or about 12 mA a bump on average.
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous. The tester drives both with the same
+clock in ``shift``. Each clock's insertion delay below is the arrival of its
+rising edge at the registers, from the clock pin, with the parasitics of the
+final routing and the 5% derates, written by the top's view sessions. The
+mean is over the top's own registers. It is the point that every port budget
+counts from, so the chip's tree must drive the block's clock pin that much
+ahead of the edge at its own registers.
+
+``clk`` is on the west edge (M4) and runs at 1.0 ns in ``func``. ``pclk`` is
+on the east edge (M6) and runs at 10 ns. Both run at 5.0 ns in ``shift``.
+
+====== ====== ======================== ===========
+clock  corner all registers (ps)       mean (ps)
+====== ====== ======================== ===========
+clk    SS     571.5 to 725.9           641.1
+clk    TT     435.8 to 556.6           491.8
+clk    FF     357.8 to 463.8           406.8
+pclk   SS     51.2 to 64.2             57.5
+pclk   TT     38.8 to 48.9             43.6
+pclk   FF     31.7 to 40.2             35.7
+====== ====== ======================== ===========
+
+The ``clk`` range includes the partitions' registers, which are reached
+through the partitions' clock pins (372 to 432 ps at SS) and their own trees
+(242 to 294 ps in the partition's SS model). At SS the latest register is
+inside ``u_face_xp``.
+
+Note that the top's timing models do not give these figures. Their
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` are 601.5 and
+411.5 ps (rise, SS). The minimum is the earliest top register without the
+derate and the maximum the latest partition pin without the derate, with the
+partitions' own trees left out. A tool that balances the block by these
+attributes (for example by the mean of the two maxima, 445 ps) will clock it
+about 200 ps late at SS. Use the table instead.
+
+Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on cells and
+nets, in both modes.
+
+Port budgets
+------------
+
+A budget is the outside delay of a port, counted from the mean register
+arrival of the port's clock. For an input it covers the outside register's
+clock to output and the wire to our pin. For an output it covers the wire from
+our pin and the outside register's setup. The least outside delay is 0 ps for
+every port, which is the hold side of each budget. The mode
+SDCs drive every input from a ``BUFx2_ASAP7_75t_L`` and load every output with
+5 fF.
+
+============= ============================= ====== ================ ===========
+interface     ports                         clock  ``func``         ``shift``
+============= ============================= ====== ================ ===========
+face links    ``link_F_*``                  clk    450 ps           2.5 ns
+grid memory   ``grid_*``                    clk    650 ps           2.5 ns
+APB           ``apb_*``                     pclk   5 ns             2.5 ns
+scan data     ``scan_in``, ``scan_out``     clk    100 ps           2.5 ns
+resets        ``rst_n``, ``presetn``        none   1 ns bound       held high
+                                                   inside, no hold
+test control  ``scan_en``, ``scan_mode``    none   held low         held high
+============= ============================= ====== ================ ===========
+
+F is one of ``xp``, ``xn``, ``yp``, ``yn``, ``zp`` and ``zn``. Chain 36
+(``scan_in[36]``, ``scan_out[36]``) counts from pclk. Inputs and outputs of an
+interface have the same budget.
+
+The link budget assumes the PHY beside each port. The grid budget is the
+specification's 650 ps each way, for a port across the die. In ``shift`` the
+tester strobes every data port at half the 5 ns period. The scan pins carry
+no data in ``func``, so the outside keeps only 100 ps there.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB registers. Each is asserted
+asynchronously at its pin and released through a two-flop synchronizer on its
+own clock. Inside the block each pin reaches its synchronizer within a 1 ns
+bound, and the chip need not time the pins against a clock.
+
+======== ====== ==================== ==================================================
+reset    clock  minimum length       covers
+======== ====== ==================== ==================================================
+rst_n    clk    100 + F + S cycles   the synchronizer, the partitions' reset pipeline
+                                     and clock gate, the APB side seeing the reset, and
+                                     flits or credits in flight from a later neighbor
+presetn  pclk   4 cycles             the synchronizer and the register defaults
+======== ====== ==================== ==================================================
+
+F is the link flight time and S the largest reset skew between two linked
+nodes, both in clk cycles (Dovecote-HXE specification, section Clocks, resets
+and modes). With F = 20 and S = 8, as in the testbench, the core reset lasts
+at least 128 cycles.
+
+- The core reset must reach both ends of every link within S cycles of each
+  other. A node reset alone loses the credits of the flits cleared from its
+  FIFO, and its neighbors' counts stay short, so the core reset is shared by
+  all linked nodes.
+- The grid memory and the link PHYs share the core reset. Reads outstanding
+  at a reset are dropped on both sides.
+- ``apb_pready`` is low during the APB reset and for 3 pclk cycles after it.
+- STATUS.CORE_IN_RESET reads 1 for up to 3 pclk cycles after the core reset
+  ends. When both resets end together it can read 0 while the core is still
+  in reset, and a start command is then dropped without REJECTED (Dovecote-HXE
+  interface, section Requests that meet). We therefore release ``presetn`` at
+  least 4 pclk cycles before ``rst_n``, and software sends its first command
+  once CORE_IN_RESET reads 0.
+- In ``shift`` and capture, ``scan_mode`` routes both reset pins around their
+  synchronizers, and the tester holds them high through a shift.
+
+Link PHY
+--------
+
+Our transmit port spends credits that the PHY beside it returns, and our
+receive port returns a credit for each flit taken from its FIFO. No credits
+are exchanged at start-up: a sender's count resets to ``RX_FIFO_DEPTH`` (7).
+The PHY must provide:
+
+- a transmit buffer of at least 7 flits, flow control between nodes, and
+  clearing by the core reset,
+- at most 10 clk cycles of its own in our transmit credit loop and at most 11
+  in our receive loop. With our shares of 4 and 3 cycles each loop then stays
+  within the 14 cycles that 7 credits cover at full rate.
+
+A longer loop slows the exchange but breaks nothing. The testbench's loop run
+(14-cycle loops on both sides) gave a rise of 43 cycles, and a flight of 100
+cycles on every link a rise of 248 cycles (Dovecote-HXE verification,
+section Results).
+
+Scan
+----
+
+Every flop but the synchronizers' stages is a scan flop. In test,
+``scan_mode`` is high throughout, ``scan_en`` is high for shift, and both
+clock pins take the tester's clock at 200 MHz. The longest chain is 1,555
+flops, so a load takes 1,555 shift cycles (7.8 us).
+
+============ ============================== ======= ==============
+chains       flops                          clock   length
+============ ============================== ======= ==============
+0 to 5       ``u_face_xp``                  clk     777 to 781
+6 to 11      ``u_face_xn``                  clk     777 to 781
+12 to 17     ``u_face_yp``                  clk     777 to 781
+18 to 23     ``u_face_yn``                  clk     777 to 781
+24 to 29     ``u_face_zp``                  clk     777 to 781
+30 to 35     ``u_face_zn``                  clk     777 to 781
+36           APB registers                  pclk    47
+37 to 42     the top's own                  clk     1,555
+43           the top's own                  clk     1,549
+============ ============================== ======= ==============
+
+The last chain of each partition holds 777 flops and the others 781. Every
+chain inverts, so ``scan_out[k]`` gives the complement of the bit shifted in
+L cycles earlier. ``make check-scan-top`` on top-9 shifted every chain in
+simulation with no mismatch. Shift timing is checked in the ``shift`` mode,
+with +760.8 ps of setup and +10.0 ps of hold in top-9's flow view, and
++765.8 ps and +8.5 ps when both levels are timed flat.
+
+Capture has not been simulated, and no test patterns have been generated.
+
+BIST through APB
+----------------
+
+One command runs March C- on all 24 slab macros at once:
+
+1. Read STATUS (0x004) and wait until BUSY, CORE_IN_RESET and CMD_PENDING are
+   low. A command while one is pending or while the core is in reset ends in
+   ``pslverr``.
+2. Write 1 to BIST_CTRL (0x00C). The write completes at once, and the command
+   reaches the core about 2 pclk and 4 clk cycles later.
+3. Poll BIST_STATUS (0x010) until DONE (bit 1) is set. BUSY (bit 0) is high
+   meanwhile. The BIST takes about 2,600 clk cycles.
+4. Read FAIL (bits 13:8), one bit a face in the order xp, xn, yp, yn, zp, zn.
+
+The core drops a start while an exchange or a BIST runs and sets REJECTED in
+STATUS. A taken start clears DONE and FAIL. A core reset clears BIST_STATUS.
+The BIST leaves the macros' contents undefined, so it must not run inside an
+exchange. In gate simulation of top-9's final netlist, run ``bist`` read
+BIST_STATUS 0x2 (done, no fail) 2,620 cycles after its command. A BIST that
+finds a fault has not been simulated, because the macro models never fail.
+
+Power
+-----
+
+Sign-off's power check reads the workload's peak window (442 to 1,521 ns of
+``+test=workload +seed=1``, both x faces streaming) at TT in ``func``. The
+defined peak is higher: two faces streaming, every slab half of those faces
+accessed each cycle and random data in the adders. Our own check (``make
+check-ir``) scales the window's activity to that peak, with each SRAM at
+3.5 mW.
+
+================================================== =========== ============
+figure                                             value       source
+================================================== =========== ============
+whole block, peak window                           170.3 mW    sign-off, top-9
+of which six partitions, 23.77 mW each             142.6 mW    sign-off, face-7
+P_peak, whole block                                177.67 mW   check-ir
+streaming partition at P_peak                      37.35 mW    check-ir
+idle partition, counted at the highest idle copy   15.63 mW    check-ir
+spine at P_peak                                    40.45 mW    check-ir
+1.25 x P_peak                                      222.1 mW
+================================================== =========== ============
+
+All power figures are estimates. They come from the typical corner at 0.7 V
+only, the SRAM's power is the specification's assumed 3.5 mW, and the SRAM has
+a typical Liberty model only. P_peak is an upper bound, since one scale, set
+by the adds, is applied to every data net of a streaming partition and to the
+spine (Dovecote-HXE power grid, section Results).
+
+What each view is good for
+--------------------------
+
+- **Abstract.** Placement and routing of the chip around the block. It holds
+  the outline, signal and supply pins and a blockage on every layer.
+- **GDS.** Chip assembly and checks. The SRAM (``fakeram_256x128``) has no
+  layout in the kit and stays an empty cell, so the memory's own layout must
+  be merged at assembly, and our DRC and LVS figures leave it out.
+- **Netlist.** Simulation and flat timing. It holds taps and fillers, which
+  have no Liberty model, and our flat timing check drops them first.
+- **Parasitics.** The kit has one set of extraction rules, so the three SPEF
+  files of a level are the same extraction. For flat timing, read the top's
+  on ``hxe_top`` and the partition's on each of the six instances with
+  ``read_spef -path``.
+- **Mode SDCs.** Timing of the block alone, or flat. The reference register of
+  each budget was chosen at SS and FF together on top-9's layout. The SDCs are
+  the checkout's constraints as read on that layout, so a constraint changed
+  since the run is already in them.
+- **Timing models.** Early chip timing and floorplanning, in ``func`` only.
+  They were written without port drivers and with propagated clocks, one
+  corner a session. ``shift`` has no model and is timed with the netlist.
+
+The models are not accurate enough for sign-off. We compared a sample of
+ports at SS between the top's model and the top's own timing, in an OpenROAD
+session of ours on top-9's final database with the constraints that the
+models were written from (``build/handoff_dev/logs/compare_slow.log``). The
+model asks less than the layout:
+
+=================================== =================== ==================
+port                                setup, model / own   hold, model / own
+=================================== =================== ==================
+``grid_wr_ready``                   -383.5 / -293.6 ps   517.6 / 565.6 ps
+``grid_rd_data[0]``                 -456.8 / -370.9 ps   490.8 / 538.9 ps
+``link_xp_rx_data[20]``             -240.1 / -174.4 ps   280.5 / 327.6 ps
+``link_zn_rx_valid``                -448.9 / -387.1 ps   489.2 / 522.8 ps
+``apb_pwdata[0]``                   184.7 / 228.2 ps     -39.8 / -17.5 ps
+=================================== =================== ==================
+
+Setup is 44 to 90 ps short and hold 22 to 48 ps short. Outputs carry one
+clock to output per arc, the late one, which is 26 to 29 ps below the late
+arrival of ``grid_wr_data[0]``, ``link_zn_tx_data[3]`` and
+``link_xp_rx_credit`` and 35 to 82 ps above the early arrival of the same
+outputs and ``apb_prdata[0]``, so a chip's hold check on them is optimistic
+by that much. The gaps are about the size of the 30 ps uncertainty and the 5%
+derate on the clock path, which the model seems to leave out, but we have not
+split them.
+
+The partition's model behaves alike. Top-9 timed by face-7's model reads
+setup -51.4 ps at SS (sign-off), and timed flat through the partitions'
+netlists and parasitics it reads -139.2 ps at SS, 88 ps worse. Hold reads
+-3.1 ps at FF both ways. The chip must therefore sign off flat, with both
+levels' netlists and parasitics, and use the models only for early timing.
+
+Open items
+----------
+
+Each item below stands with its figure in ``signoff/pending`` or in the run
+records.
+
+- **Partition to be rebuilt.** A change to the partition's assertions
+  (950c5f4) reaches its synthesis (17,862 cells against 17,642), so face-7
+  and every view above predate the RTL. The top must then be rebuilt on the
+  new partition views.
+- **Top routing.** Top-9's router left 4,088 violations after three passes,
+  and sign-off reads 1,645 shorts and 26 rule items. Top-11 has 1,932 after
+  three passes and has not been extracted or signed off.
+- **Top DRC and LVS.** 13 rules fail on 295 of 1,472 windows of top-9's GDS
+  (15,074 V6 spacing and 711 M7 width errors first), and LVS traces 73
+  shorts, among them VDD to VSS.
+- **Top rtl check.** On top-9's netlist 5 of 1,865 outputs and 1,122 of
+  10,969 next states differ. The check passes on a trial synthesis with
+  ``-nofsm``, not yet on a layout.
+- **Top timing.** Setup -51.4 ps at SS (270 endpoints), output setup
+  -41.0 ps, hold -3.1 ps at FF (4 grid port registers), and 194 pins over the
+  320 ps slew limit at SS (worst 427.8 ps). Top-11's tree leaves the grid port
+  registers 122 ps early, with setup -21.7 ps after repair.
+- **Flat timing.** Setup -139.2 ps at SS and -21.3 ps at TT, hold -3.1 ps at
+  FF in ``func``, with 401 pins over the slew limit at SS (top-9 with
+  face-7).
+- **IR drop.** At 1.25 times P_peak through both levels VDD drops 3.04% and
+  VSS 3.20% against 3% (top-9 with face-7, an upper bound). At the window's
+  power sign-off reads 1.495% and 1.540% against the top's 1.6%, and 0.342%
+  and 0.311% against the partition's 0.8%.
+- **Partition utilization.** 55.18% against our own check's window of 51 to
+  55% around the specified 53%.
+- **Cells and chains.** The top holds 75,286 placed cells of its own against
+  about 153,000 planned for both levels (the partitions hold 150,780). Its
+  seven clk chains hold about 1,550 flops each against 1,000 planned, so a
+  scan load takes 1,555 cycles.
+- **Views.** The timing models' clock tree paths are not the insertion
+  delays, and their arcs are 22 to 90 ps optimistic at SS on the sampled
+  ports (above). No other port or corner has been compared. Only R0 has been
+  built. The memory has no layout, and its Liberty is typical only, derated
+  10% at every corner instead.
+- **Hand-off not run on current flows.** ``make handoff`` has been run only
+  with its inputs pointed at face-7's and top-9's final databases. The flow
+  and the constraints have changed since both runs, so the mode SDCs above are
+  today's constraints on older layouts.
