@@ -9,10 +9,14 @@ power.from_ns = "peak_start_ns"
 power.to_ns = "peak_end_ns"
 power.macro_mw.fakeram_256x128 = 0.81
 
+# A trial build elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build/hxe_face"
+
 [files]
-synth = "build/hxe_face/synth/1_synth.v"
-odb = "build/hxe_face/final/final.odb"
-gds = "build/hxe_face/final/final.gds"
+synth = "$build/synth/1_synth.v"
+odb = "$build/final/final.odb"
+gds = "$build/final/final.gds"
 
 [[mode]]
 name = "func"

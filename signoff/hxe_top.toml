@@ -10,10 +10,15 @@ patience = 3
 power.from_ns = "peak_start_ns"
 power.to_ns = "peak_end_ns"
 
+# A trial build elsewhere is judged with -D build=FOLDER and -D face=FOLDER.
+[vars]
+build = "build/hxe_top"
+face = "build/hxe_face"
+
 [files]
-synth = "build/hxe_top/synth/1_synth.v"
-odb = "build/hxe_top/final/final.odb"
-gds = "build/hxe_top/final/final.gds"
+synth = "$build/synth/1_synth.v"
+odb = "$build/final/final.odb"
+gds = "$build/final/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,9 +33,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "hxe_face"
-lef = "build/hxe_face/views/hxe_face.lef"
-gds = "build/hxe_face/final/final.gds"
-lib = { slow = "build/hxe_face/views/hxe_face_slow.lib", typical = "build/hxe_face/views/hxe_face_typical.lib", fast = "build/hxe_face/views/hxe_face_fast.lib" }
+lef = "$face/views/hxe_face.lef"
+gds = "$face/final/final.gds"
+lib = { slow = "$face/views/hxe_face_slow.lib", typical = "$face/views/hxe_face_typical.lib", fast = "$face/views/hxe_face_fast.lib" }
 
 # SCAN
 [[inserted]]
@@ -85,13 +90,6 @@ scheme = "synchroniser"
 from = ["u_exchange_ctrl.*"]
 to = ["u_apb_regs.u_status_sync.meta*"]
 reason = "Exchange, BIST and core-reset status, each bit a level synchronized on its own into the APB domain; STATUS is specified to show them 2 to 3 pclk cycles late."
-
-# REGISTERS WITHOUT A PARTNER
-# Found by sign-off's rtl check on a synthesis with -nofsm (flow/hxe_top/config.mk): these RTL registers
-# had no partner by name in the netlist, and every difference that the check reported came through them.
-[[retimed]]
-registers = ["apb_prdata[14]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[22]", "apb_prdata[30]", "request_addr", "u_dispatch.copy_target[0]", "u_sequencer.block_cube", "u_sequencer.block_source_position", "u_sequencer.g_stream*.u_receive.cube", "u_sequencer.g_stream*.u_send.cube", "u_sequencer.g_stream*.u_block.inner", "u_sequencer.g_stream*.u_block.outer", "u_sequencer.g_stream*.u_receive.inner", "u_sequencer.g_stream*.u_receive.outer", "u_sequencer.g_stream*.u_send.inner", "u_sequencer.g_stream*.u_send.outer", "u_sequencer.grants", "u_sequencer.request_entry"]
-reason = "Synthesis merges registers that always hold equal values or that it finds constant (the read data bits that only the ID register sets, the sequencer's request fields beside the stream generators' cube and position registers, and the generators' counter bits) and names the bits of the grants and copy_target arrays in its own order, so these RTL registers have no partner by name; what they feed is compared over sign-off's random cycles."
 
 # UNUSED APB BITS
 [[allow]]
