@@ -107,14 +107,21 @@ proc restitch_by_branch {first last} {
     }
     if {![llength $flops]} { error "chain $index has no flops from scan_in\[$index\]" }
 
-    # the chain's end, the scan_out port or its port buffer
+    # the chain's end, the scan_out port or the input of its port buffer
+    set port [$block findBTerm "scan_out\[$index\]"]
     set ends {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend ends $iterm }
+    set end_ports {}
+    if {[$port getNet] eq $net} {
+      lappend end_ports $port
+    } else {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set output [[$iterm getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] eq [$port getNet]} { lappend ends $iterm }
+      }
     }
-    set end_ports [$net getBTerms]
     if {[llength $ends] + [llength $end_ports] != 1} {
-      error "chain $index ends on [llength $ends] pins and [llength $end_ports] ports"
+      error "chain $index reaches scan_out\[$index\] through [llength $ends] buffers and [llength $end_ports] ports"
     }
 
     set leaves [dict create]

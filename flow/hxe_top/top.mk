@@ -64,7 +64,8 @@ $(TOP_BUILD)/3_2_place.odb: $(TOP_BUILD)/2_3_scan.odb $(call stamps,$(TOP_FLOW)/
 # CLOCK TREE
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/3_2_place.odb $(call stamps,$(TOP_FLOW)/cts.tcl) $(call stamps,$(TOP_FLOW)/func.sdc)
+$(TOP_BUILD)/4_1_cts_tree.odb: $(TOP_BUILD)/3_2_place.odb $(call stamps,$(TOP_FLOW)/cts.tcl) $(call stamps,$(TOP_FLOW)/scan_stitch.tcl) \
+    $(call stamps,$(TOP_FLOW)/func.sdc)
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(TOP_BUILD)/logs/4_1_cts_tree.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/4_1_cts_tree.log; exit 1; }
 
