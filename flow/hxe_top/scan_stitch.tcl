@@ -107,23 +107,9 @@ proc restitch_by_branch {first last} {
     }
     if {![llength $flops]} { error "chain $index has no flops from scan_in\[$index\]" }
 
-    # the chain's end, the scan_out port or the input of its port buffer
-    set port [$block findBTerm "scan_out\[$index\]"]
-    set ends {}
-    set end_ports {}
-    if {[$port getNet] eq $net} {
-      lappend end_ports $port
-    } else {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set output [[$iterm getInst] findITerm Y]
-        if {$output ne "NULL" && [$output getNet] eq [$port getNet]} { lappend ends $iterm }
-      }
-    }
-    if {[llength $ends] + [llength $end_ports] != 1} {
-      error "chain $index reaches scan_out\[$index\] through [llength $ends] buffers and [llength $end_ports] ports"
-    }
-
+    # The last flop stays last, so that whatever follows it to scan_out stays as it is.
+    set last_flop [lindex $flops end]
+    set flops [lrange $flops 0 end-1]
     set leaves [dict create]
     set position 0
     foreach inst $flops {
@@ -141,9 +127,8 @@ proc restitch_by_branch {first last} {
       foreach member [dict get $leaves [lindex $entry 1]] { lappend ordered [lindex $member 1] }
     }
 
-    foreach inst $flops { [$inst findITerm SI] disconnect }
-    foreach iterm $ends { $iterm disconnect }
-    foreach port $end_ports { $port disconnect }
+    lappend ordered $last_flop
+    foreach inst $ordered { [$inst findITerm SI] disconnect }
     set previous $start
     set previous_leaf ""
     foreach inst $ordered {
@@ -153,8 +138,6 @@ proc restitch_by_branch {first last} {
       set previous_leaf $leaf
       set previous [[$inst findITerm QN] getNet]
     }
-    foreach iterm $ends { $iterm connect $previous }
-    foreach port $end_ports { $port connect $previous }
     puts "SCAN chain $index: [llength $ordered] flops on [dict size $leaves] clock leaves"
   }
   puts "SCAN $crossings SI pins driven from another clock leaf"
