@@ -31,6 +31,8 @@ module hxe_apb_regs (
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h010;
   localparam logic [11:0] ADDR_ID = 12'h014;
   localparam logic [31:0] ID_VALUE = 32'h4858_4501;
+  localparam logic [31:0] FIELD_BITS = 32'h0000_3F3F;        // bits that some field sets
+  localparam logic [31:0] ID_ONLY_BITS = ID_VALUE & ~FIELD_BITS;
 
   // STATUS SYNCHRONIZERS
   logic [12:0] status_seen;
@@ -124,7 +126,9 @@ module hxe_apb_regs (
   logic        error_held;
   logic        command_held;
   logic        face_enable_held;
-  logic [31:0] read_held;
+  logic [5:0]  read_low_held;      // bits 5 to 0
+  logic [5:0]  read_high_held;     // bits 13 to 8
+  logic        read_id_held;
   logic        access;
 
   always_ff @(posedge pclk) begin
@@ -133,13 +137,17 @@ module hxe_apb_regs (
       error_held <= 1'b0;
       command_held <= 1'b0;
       face_enable_held <= 1'b0;
-      read_held <= '0;
+      read_low_held <= '0;
+      read_high_held <= '0;
+      read_id_held <= 1'b0;
     end else begin
       ready <= 1'b1;
       error_held <= error;
       command_held <= command_write & !error;
       face_enable_held <= apb_pwrite & hit_face_enable;
-      read_held <= apb_pwrite ? '0 : read_value;
+      read_low_held <= apb_pwrite ? '0 : read_value[5:0];
+      read_high_held <= apb_pwrite ? '0 : read_value[13:8];
+      read_id_held <= !apb_pwrite & hit_id;
     end
   end
 
@@ -161,7 +169,9 @@ module hxe_apb_regs (
 
   assign unused_write_bits = ^apb_pwdata[31:6];
 
-  assign apb_prdata = read_held;
+  // Read data outside the fields is either 0 or an ID bit, and every ID bit
+  // there comes from the one flop that holds an ID read.
+  assign apb_prdata = (ID_ONLY_BITS & {32{read_id_held}}) | {18'd0, read_high_held, 2'd0, read_low_held};
   assign apb_pready = ready;
   assign apb_pslverr = error_held;
 

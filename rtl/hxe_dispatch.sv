@@ -30,8 +30,8 @@ module hxe_dispatch
   output logic [TAG_BITS-1:0]        dsp_copy_tag [3]
 );
 
-  logic [FACES-1:0]           data_target [3];
-  logic [FACES-1:0]           copy_target [3];
+  logic [2:0][FACES-1:0]      data_target;     // packed, so that synthesis keeps the bit names
+  logic [2:0][FACES-1:0]      copy_target;
   logic                       tap_add [3];
   logic [SLAB_INDEX_BITS-1:0] tap_index [3];
   logic [TAG_BITS-1:0]        tap_tag [3];

@@ -180,9 +180,8 @@ module hxe_sequencer
     assign block_source_face[face] = {unfold ? UNFOLD_SOURCE_AXIS : FOLD_SOURCE_AXIS, block_source_minus[face]};
   end
 
-  // COUNTERS PER FACE
+  // WORDS RECEIVED PER FACE
   logic [8:0] received [FACES];      // words in the receive half this exchange
-  logic [5:0] grants [FACES];        // block credits reserved and not yet released
 
   // INTERLOCK
   // The fold's add y and send z wait for add x, add z for add x and add y.
@@ -218,9 +217,18 @@ module hxe_sequencer
   for (genvar face = 0; face < FACES; face++) begin : g_candidate
     localparam int COLUMN = face / 2;
 
+    logic [5:0] grants;              // block credits reserved and not yet released
     logic receive_ready;
     logic source_ready;
     logic [1:0] source_column;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || start) begin
+        grants <= '0;
+      end else begin
+        grants <= grants + 6'(grant_pulse[face]) - 6'(block_advance[face]);
+      end
+    end
 
     assign receive_ready = received[face] > {1'b0, receive_position[face]};
     assign source_ready = received[block_source_face[face]] > {1'b0, block_source_position[face]};
@@ -229,7 +237,7 @@ module hxe_sequencer
     assign send_request[face] = running & send_valid[face] & send_enable[COLUMN];
     assign add_request[face] = running & !unfold & receive_valid[face] & receive_ready & add_enable[COLUMN];
     assign copy_request[face] = running & unfold & receive_valid[face] & receive_ready & slot_free[COLUMN] & entry_free;
-    assign release_request[face] = running & block_valid[face] & (grants[face] != 6'd0) & source_ready
+    assign release_request[face] = running & block_valid[face] & (grants != 6'd0) & source_ready
                                  & (unfold ? slot_free[source_column] : add_enable[source_column]);
   end
 
@@ -305,29 +313,24 @@ module hxe_sequencer
   // Tag entry: {add, face, receive or send position, result tag}. A result
   // tag is {forward, to_minus_face, cube address}.
   logic                      read_issue;
-  logic [CUBE_ADDR_BITS-1:0] read_addr;
   logic [ENTRY_BITS-1:0]     read_entry;
   logic [ENTRY_BITS-1:0]     request_entry;
   logic                      copy_forward;
   logic [1:0]                copy_column;
 
   always_comb begin
-    read_addr = '0;
     read_entry = '0;
     copy_face = '0;
     copy_index = '0;
     copy_tag = '0;
     for (int face = 0; face < FACES; face++) begin
       if (release_read_grant[face]) begin
-        read_addr |= block_cube[face];
         read_entry |= {1'b1, block_source_face[face], block_source_position[face], 1'b1, 1'(face % 2), block_cube[face]};
       end
       if (add_grant[face]) begin
-        read_addr |= receive_cube[face];
         read_entry |= {1'b1, 3'(face), receive_position[face], 2'b00, receive_cube[face]};
       end
       if (send_grant[face]) begin
-        read_addr |= send_cube[face];
         read_entry |= {1'b0, 3'(face), send_position[face], 2'b00, send_cube[face]};
       end
       if (release_copy_grant[face]) begin
@@ -360,9 +363,12 @@ module hxe_sequencer
   end
 
   always_ff @(posedge clk) begin
-    request_addr <= read_addr;
     request_entry <= read_entry;
   end
+
+  // Every tag ends in the cube address that is read, so the request takes
+  // its address from the entry and has no register of its own.
+  assign request_addr = request_entry[CUBE_ADDR_BITS-1:0];
 
   // TAG QUEUE
   logic                  head_valid;
@@ -459,15 +465,13 @@ module hxe_sequencer
     end
   end
 
-  // FACE COUNTERS
+  // RECEIVED WORDS
   for (genvar face = 0; face < FACES; face++) begin : g_count
     always_ff @(posedge clk) begin
       if (!rst_n || start) begin
         received[face] <= '0;
-        grants[face] <= '0;
       end else begin
         received[face] <= received[face] + 9'(received_pulse[face]);
-        grants[face] <= grants[face] + 6'(grant_pulse[face]) - 6'(block_advance[face]);
       end
     end
   end

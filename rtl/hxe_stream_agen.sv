@@ -145,6 +145,7 @@ module hxe_stream_agen
   logic [1:0] segment;
   logic [3:0] outer;
   logic [3:0] inner;
+  logic       plane;             // low bit of the own-axis coordinate
 
   // NEXT ELEMENT
   logic [3:0] mask;
@@ -158,6 +159,7 @@ module hxe_stream_agen
   logic [3:0] next_outer;
   logic [3:0] next_inner;
   logic [SLAB_INDEX_BITS-1:0] next_position;
+  logic       next_plane;
 
   assign mask = segment_mask(unfold);
 
@@ -215,6 +217,10 @@ module hxe_stream_agen
   logic [3:0] next_x;
   logic [3:0] next_y;
   logic [3:0] next_z;
+  logic [3:0] plane_index;
+
+  assign plane_index = axis_index(unfold);
+  assign next_plane = plane_index[0];
 
   always_comb begin
     next_x = axis_index(unfold);
@@ -250,6 +256,29 @@ module hxe_stream_agen
   logic                       high_plane;
 
   assign high_plane = !MINUS;
+
+  // FIXED SOURCE BITS
+  // Block sources lie in 192 to 223 on x (bit 0 is the plane), 182 to 255 or
+  // 168 to 239 on y (plus or minus face) and 198 to 223 or 196 to 211 on z.
+  // The bits that are the same over a face's range are tied off, not stored.
+  function automatic logic [SLAB_INDEX_BITS-1:0] source_fixed();
+    case (AXIS)
+      AXIS_X: return 8'b1110_0001;
+      AXIS_Y: return MINUS ? 8'b1010_0000 : 8'b1000_0000;
+      default: return 8'b1110_0000;
+    endcase
+  endfunction
+
+  function automatic logic [SLAB_INDEX_BITS-1:0] source_ones();
+    case (AXIS)
+      AXIS_X: return MINUS ? 8'b1100_0000 : 8'b1100_0001;
+      AXIS_Y: return MINUS ? 8'b1010_0000 : 8'b1000_0000;
+      default: return 8'b1100_0000;
+    endcase
+  endfunction
+
+  localparam logic [SLAB_INDEX_BITS-1:0] SOURCE_FIXED = source_fixed();
+  localparam logic [SLAB_INDEX_BITS-1:0] SOURCE_ONES = source_ones();
 
   always_comb begin
     next_source_minus = 1'b0;
@@ -308,10 +337,60 @@ module hxe_stream_agen
       outer <= next_outer;
       inner <= next_inner;
       position <= next_position;
-      cube <= {next_z, next_y, next_x};
-      source_minus <= next_source_minus;
-      source_position <= next_source_position;
+      plane <= next_plane;
     end
+  end
+
+  // CUBE ADDRESS
+  // The own-axis coordinate is 14 or 15 on a plus face and 0 or 1 on a minus
+  // face, so only its low bit is stored. On the y and z axes the loop
+  // coordinates are the cube's other two coordinates and are not stored twice.
+  localparam logic [2:0] PLANE_HIGH = MINUS ? 3'b000 : 3'b111;
+
+  if (AXIS == AXIS_X) begin : g_cube_x
+    logic [3:0] y;
+    logic [3:0] z;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        y <= next_y;
+        z <= next_z;
+      end
+    end
+
+    assign cube = {z, y, PLANE_HIGH, plane};
+  end else if (AXIS == AXIS_Y) begin : g_cube_y
+    assign cube = {outer, PLANE_HIGH, plane, inner};
+  end else begin : g_cube_z
+    assign cube = {PLANE_HIGH, plane, outer, inner};
+  end
+
+  // BLOCK SOURCE
+  if (KIND == KIND_BLOCK) begin : g_source
+    always_ff @(posedge clk) begin
+      if (load) begin
+        source_minus <= next_source_minus;
+      end
+    end
+
+    for (genvar bit_index = 0; bit_index < SLAB_INDEX_BITS; bit_index++) begin : g_bit
+      if (SOURCE_FIXED[bit_index]) begin : g_fixed
+        assign source_position[bit_index] = SOURCE_ONES[bit_index];
+      end else begin : g_held
+        logic held;
+
+        always_ff @(posedge clk) begin
+          if (load) begin
+            held <= next_source_position[bit_index];
+          end
+        end
+
+        assign source_position[bit_index] = held;
+      end
+    end
+  end else begin : g_no_source
+    assign source_minus = 1'b0;
+    assign source_position = '0;
   end
 
 endmodule
