@@ -373,6 +373,23 @@ commit      change                           reason
                                              against 17,642. A guard around it
                                              for synthesis is refused by
                                              sign-off's design check.
+b4b81e1     Top registers that always equal  Sign-off's rtl check, run with
+            another or hold a constant are   no [[retimed]] entry on a trial
+            removed, each replaced by the    synthesis of 62c3698, found 194
+            register it equals or by its     RTL registers without a partner
+            constant: the read data bits     in the netlist, which had merged
+            that only the ID register sets   them or found them constant,
+            (one flop, ``read_id_held``),    and 580 next states and five
+            ``request_addr`` (the low bits   read data bits that differed
+            of ``request_entry``), the       through them. With the change
+            stream generators' own-axis      it proves every output and next
+            cube bits and, on y and z, their state with no [[retimed]]
+            loop coordinates, and the fixed  entry.
+            bits of each block source
+            position. ``grants`` moves into
+            ``g_candidate`` and the
+            dispatch targets are packed, so
+            synthesis keeps their bit names.
 =========== ================================ =================================
 
 With 62c3698 the partition synthesizes to the same netlist as the RTL before
@@ -381,3 +398,18 @@ synthesis of both, build/synA3 and build/synB2). An edit to the checks alone
 therefore leaves the netlist unchanged. The front end drops every assertion
 (``--ignore-assertions``) and no other code reads ``rst_n`` in the three
 submodules.
+
+The top's register removals change no function, and synthesis had already
+merged or tied off nearly all of them, so the netlist changes little. The
+elaborated RTL holds 10,927 flop bits where it held 11,137.
+
+================= ================ ================ ==============
+trial synthesis   cells            area (um2)       flops
+================= ================ ================ ==============
+62c3698           38,350           5,469.4          10,927
+with the change   38,169           5,446.5          10,924
+================= ================ ================ ==============
+
+Both are synthesized with the partitions as black boxes (build/rtlA0 and
+build/rtlA). The rtl check on build/rtlA proves all 1,865 outputs and
+10,927 next states with no [[retimed]] entry.
