@@ -6,11 +6,9 @@ file mkdir $::env(TOP_RESULTS)/reports
 set_routing_layers -signal M2-M7 -clock M4-M6
 
 # DETAILED ROUTE
-# Three passes only (iterations 0 to 2). On 13 threads the first pass over the top took 40 minutes and left
-# 29,941 violations, the second 51 minutes and left 5,195 (top-9), so a full route did not fit beside a
-# sign-off run in this pass of the flow. The violations left are reported and go to sign-off as they are.
-detailed_route -output_drc $::env(TOP_RESULTS)/reports/6_route_drc.rpt \
-  -droute_end_iter 2 -verbose 1
+# The router runs its own iterations to the end. Top-9 and top-11 stopped after three passes and left
+# 4,088 and 1,932 violations, most of them on M2 in the link strips and the spine.
+detailed_route -output_drc $::env(TOP_RESULTS)/reports/6_route_drc.rpt -verbose 1
 write_db $::env(TOP_RESULTS)/6_detail_route.odb
 
 # FILL
