@@ -11,9 +11,9 @@ CHANNEL_LIMIT ?= 12
 # The checks read the final databases unless told otherwise. They have no
 # prerequisites, so that a check never rebuilds a level on its way; a missing database fails it.
 .PHONY: checks check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir \
-  check-flat-timing check-floorplan-final
+  check-flat-timing check-floorplan-final check-bist
 checks: check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir check-flat-timing \
-  check-floorplan-final
+  check-floorplan-final check-bist
 
 check-xprop:
 	@mkdir -p $(CHECKS)/xprop
@@ -75,3 +75,13 @@ check-flat-timing:
 	@mkdir -p $(CHECKS)
 	scripts/flat_timing.sh $(CHECKS)/flat_timing $(FLAT_TOP_FINAL)/hxe_top.v $(FLAT_TOP_FINAL)/hxe_top.spef \
 	  $(FLAT_FACE_VIEWS)/hxe_face.v $(FLAT_FACE_VIEWS)/hxe_face.spef 2>&1 | tee $(CHECKS)/flat_timing.log
+
+# BIST ON THE FINAL NETLISTS
+# March C- through APB on all 24 macros, the top's netlist with the partition's, once clean and once with a
+# stuck-at cell in one macro (BIST_FAULT, see scripts/check_bist.sh). Each takes a database or a netlist.
+BIST_FACE ?= $(CHECK_FACE_ODB)
+BIST_TOP ?= $(CHECK_TOP_ODB)
+
+check-bist:
+	@mkdir -p $(CHECKS)
+	scripts/check_bist.sh $(CHECKS)/bist $(BIST_FACE) $(BIST_TOP) 2>&1 | tee $(CHECKS)/bist.log
