@@ -81,11 +81,11 @@ proc stitch_top_chains {first last} {
 
 # CHAIN ORDER BY CLOCK BRANCH
 # Sourced by cts.tcl once the tree is built. Each top chain keeps its flops but takes them one clock leaf
-# at a time, so that an SI pin is driven from a flop on its own branch wherever the chain does not change
-# leaf, and needs no hold cell there. Leaves follow the chain's first order, by the mean position of their
-# flops in it, and flops keep that order within a leaf. Top-9, stitched by location alone, put 11,738 hold
-# cells on SI pins.
-proc restitch_by_branch {first last} {
+# at a time within each window of 24 flops along it, so that an SI pin is mostly driven from a flop on its
+# own branch. Leaves follow their first flop in the window, and flops keep the chain's order within a leaf.
+# Regrouped over the whole chain instead, a gated leaf's flops were spread along the band and the SI wires
+# grew from 22 mm to 195 mm, which overflowed global routing (top-12).
+proc restitch_by_branch {first last {window 24}} {
   set block [ord::get_db_block]
   set crossings 0
   for {set index $first} {$index <= $last} {incr index} {
@@ -110,23 +110,17 @@ proc restitch_by_branch {first last} {
     # The last flop stays last, so that whatever follows it to scan_out stays as it is.
     set last_flop [lindex $flops end]
     set flops [lrange $flops 0 end-1]
-    set leaves [dict create]
-    set position 0
-    foreach inst $flops {
-      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $position $inst]
-      incr position
-    }
-    set order {}
-    dict for {leaf members} $leaves {
-      set sum 0
-      foreach member $members { incr sum [lindex $member 0] }
-      lappend order [list [expr {double($sum) / [llength $members]}] $leaf]
-    }
+    set leaf_count [dict create]
     set ordered {}
-    foreach entry [lsort -real -index 0 $order] {
-      foreach member [dict get $leaves [lindex $entry 1]] { lappend ordered [lindex $member 1] }
+    for {set first_flop 0} {$first_flop < [llength $flops]} {incr first_flop $window} {
+      set leaves [dict create]
+      foreach inst [lrange $flops $first_flop [expr {$first_flop + $window - 1}]] {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        dict lappend leaves $leaf $inst
+        dict set leaf_count $leaf 1
+      }
+      dict for {leaf members} $leaves { lappend ordered {*}$members }
     }
-
     lappend ordered $last_flop
     foreach inst $ordered { [$inst findITerm SI] disconnect }
     set previous $start
@@ -138,7 +132,7 @@ proc restitch_by_branch {first last} {
       set previous_leaf $leaf
       set previous [[$inst findITerm QN] getNet]
     }
-    puts "SCAN chain $index: [llength $ordered] flops on [dict size $leaves] clock leaves"
+    puts "SCAN chain $index: [llength $ordered] flops on [dict size $leaf_count] clock leaves"
   }
   puts "SCAN $crossings SI pins driven from another clock leaf"
 }
