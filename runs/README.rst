@@ -18,6 +18,7 @@ face-4   placement repair   +218.6     0         -0.8      0         none   8,60
 face-5   placement repair   +220.6     0         -1.2      0         none   8,834      19,353
 face-6   routed, GDS        +179.0     0         +6.9      0         0      9,263      24,187
 face-7   routed, GDS        +145.2     0         +5.5      0         0      9,343      25,130
+face-8   routed, GDS        +146.2     0         +5.6      0         0      9,143      22,411
 top-1    placement repair   -7.4       -61.7     -5.5      not run   none   not run    not run
 top-2    placement repair   +32.5      0         +3.6      not run   none   114,711    42,768
 top-3    placement repair   +0.2       0         -5.0      0         none   114,849    43,597
@@ -55,6 +56,12 @@ top-11   hold stage         -2.1       -2.1      +7.6      0         none   117,
   GDS and the views. Slack and cells are sign-off's; the whole sign-off run
   passes (``SIGNOFF PASS``, figures in ``signoff.csv``). Utilization is 55.2%.
   See ``face_grid.rst``.
+
+- face-8: netlist of the RTL at 1d9ad17, identical to that of 62c3698 and of
+  50dd8a4 but for source-line attributes, the outline grown
+  for 53% (52.70% final), spine pins clear of the top's M5 straps and a 30 ps
+  hold budget on the spine inputs. Whole sign-off run passes. See
+  ``face_rebuild.rst``.
 
 - top-1: RTL at b96c268 with the face-5 views (144.72 x 125.28 um), die
   452.14 x 316.98 um, every port buffer moved to its pin. Setup failed on the
