@@ -15,10 +15,9 @@ The bumps stand on a 50 um checkerboard whose first bump is at (25, 25) um
 from the die's lower left corner. The bump in column ``i`` and row ``j`` is at
 ``(25 + 50 i, 25 + 50 j)`` um and carries VDD where ``i + j`` is even, VSS
 where it is odd, so the nearest bumps of the same net are diagonal
-neighbours, 71 um away.
-A bump lands on a 16 um square, and the bump array covers every column and
-row whose landing fits inside the die. On the 452.14 x 316.98 um die of run
-top-3 that is:
+neighbours, 71 um away. A bump lands on a 16 um square, and the array covers
+every column and row whose landing fits inside the die. On the
+448.85 x 313.20 um die of the present floorplan (face-7's outline) that is:
 
 ======= ========================== ===========
 axis    bump centres (um)          count
@@ -27,85 +26,109 @@ x       25, 75, 125, ... 425       9 columns
 y       25, 75, 125, ... 275       6 rows
 ======= ========================== ===========
 
-which is 54 bumps, 27 of each net. The east 19 um and the north 34 um of the
+which is 54 bumps, 27 of each net. The east 16 um and the north 30 um of the
 die have no bump above them, and the straps there are fed from the last
-column and row.
+column and row. The partitions of the north row have two bump rows over them
+and those of the south row three (the third on their spine edge), so the
+north row sees the higher drop.
 
-Every landing covers two M9 straps of its own net: one whole and 1.3 um of the
-other. The parts of these straps under the landings are the supply pins of
-``hxe_top`` and the grid's only feed points. ``flow/hxe_top/bump_sources.tcl``
-reads those pins from the database and writes them, as points 2 um apart along
-each strap's centre line, into ``signoff/hxe_top.bumps.toml``, which sign-off
-reads as the sources of its drop analysis.
+Every landing meets two whole M9 straps of its own net and 1.19 um of a
+third, 5.2 um of its net's metal in all. The parts of these straps under the
+landings are the supply pins of ``hxe_top`` and the grid's only feed points.
+``flow/hxe_top/bump_sources.tcl`` reads those pins from the database and
+writes them, as points 2 um apart along each piece's centre line, into
+``signoff/hxe_top.bumps.toml``, which sign-off and our own drop check read as
+the sources of their analysis. The file also lists each bump's centre and
+pieces. It is generated, so it must be written again (``make top-bumps``)
+whenever the die or the grid changes, for example when the partition's
+outline grows.
 
 Top level
 ---------
 
-M8 and M9 carry supply only. Both use 1.6 um straps with a VDD and a VSS strap
-in every 10 um, 5 um apart. VDD straps are centred 2.5 um past each multiple
-of 10 um from the die's origin, VSS straps 7.5 um past it. The pattern is tied
-to the die and not to any partition, so every bump column (25 um past a
-multiple of 50 um) sits between a VDD strap 2.5 um to its west and a VSS strap
-2.5 um to its east.
+M8 and M9 carry supply only, so their straps are as wide and as close as the
+kit allows:
 
-- M9 runs vertically over the whole die height.
-- M8 runs horizontally over the spine and over each partition. The channels
-  between columns and the die edges carry M9 only.
+- The deck's widest M8 and M9 wire is 2 um, and two wires of that width must
+  stand 1 um apart. A VDD and a VSS strap every 6.25 um leave 1.125 um
+  between them, so the two nets cover 64% of each layer, 32% each.
+- 6.25 um is an eighth of the bump pitch, so every bump column and every
+  bump row sees the same straps.
+- M9 runs vertically over the whole die. Its VDD straps are centred 1.563 um
+  (a quarter pitch) east of each bump column and its VSS straps the same
+  distance west, which gives each landing its two whole straps.
+- M8 runs horizontally over the spine, in the same phase from the bump rows,
+  and over each partition. The channels between columns and the die edges
+  carry M9 only.
+- Over a row of partitions, the VDD strap is centred 1.563 um below the
+  middle of the partitions' M7 pins and the VSS strap as far above it. The
+  drop analysis of the top draws a partition's current at the middle of each
+  of its pins, so the current reaches it through 0.56 um of M7 rather than
+  through several um. Against the spine's phase this took 0.9 mV off the
+  worst pin at peak power in a trial solve on the present floorplan with
+  fixed partition powers (``build/pwrC/t_T1`` against ``t_T2``).
 - V8 joins M8 and M9 wherever straps of one net cross, with cuts 0.114 um
-  apart, because the stock via array fails the wire check in the GDS.
-- V7 joins M8 to the partitions' M7 pins and to the spine's M7 straps.
+  apart, because the stock via array fails the wire check in the GDS. V7
+  joins M8 to the partitions' M7 pins and to the spine's M7 straps with the
+  stock array.
+- The grid stage fails if two M8 straps of different nets come closer than
+  1 um. pdngen has kept the spine's straps clear of the rows' so far, also in
+  a trial with the spine's rows moved to 0.27 um from the partitions.
+
+The sheet resistance of one net follows from the coverage. M9 has
+0.356 ohm a square in our check (0.4 in sign-off's), so at 32% the M9 of one
+net is 1.1 ohm a square along its straps, against 2.2 with the earlier
+1.6 um straps every 10 um. M8 gains the same factor.
+
+Spine
+-----
 
 The spine holds the top's own cells and has the partition's stack below M8:
 M1 and M2 rails on every row, M5 and M6 straps, and M7 straps of the
-partition's width at half its pitch, since the spine's signals hardly use M7. V6 cuts stand 0.08 um apart, because the kit's deck wants
-45 nm between cuts and the stock array leaves 34 nm.
+partition's width at half its pitch (a pair every 5.4 um), since the spine's
+signals hardly use M7. The M5 pairs start 0.3 um past each 5.4 um from the
+partitions' west edges, which keeps the partitions' spine pins clear of
+them. V6 cuts stand 0.08 um apart, because the kit's deck wants 45 nm between
+cuts and the stock array leaves 34 nm.
 
-The strips of link port buffers along the north and south die edges have M1
-and M2 rails only, tied to each M9 strap that crosses them by a stacked via
-from M2 to M9. Each stack is two cuts wide at a cut pitch of 0.114 um, so
-that its landings on M3 to M8 close one or two tracks, not the strap's
-width. pdngen lays a strip grid's rails and stacks along every row of the
-die, so the flow removes the new shapes outside the strip after each strip
-is built. In run top-9 neither was done, and the full-width stacks on every
-rail of the strips and the spine left 1,222 M3 shorts in the strips and
-15,074 V6 spacing errors in the spine. The rail 0.27 um from the die edge gets such a stack under only
-9 of the 45 straps that cross it, so the row on that rail holds no cells: the
-flow removes it, with its taps, after placement and legalizes its cells into
-the next row (``flow/hxe_top/strips.tcl``). Our own drop check on the placed
-top of run top-6 had found 2,418 cells more than 50 mV down on those two rows.
+The link ports connect straight to the partitions' pins, and the die edge is
+four rows from the partitions with no rows there, so the spine is the only
+place with standard cells in the top.
 
 Partition
 ---------
 
 The partition's grid is described with its floorplan. M1 and M2 rails run on
-every row, M5 and M6 straps cross the core, and its M7 straps are its supply
-pins, which the top meets from M8.
+every row, M5 and M6 straps cross the core, and its M7 straps (0.544 um every
+10.8 um for each net) are its supply pins, which the top meets from M8.
 
 Straps and tracks
 -----------------
 
 A strap's share is the tracks on which a minimum wire would come closer than
 the spacing that the wide metal needs (0.072 um on M5 to M7, 1.0 um beside a
-1.6 um strap on M8 and M9 over long runs). The partition's grid differs in M5,
-whose pairs it has every 2.7 um, and in M7, which it has at 10.8 um.
+2 um strap on M8 and M9). The partition's grid differs in M5, whose pairs it
+has every 2.7 um, and in M7, which it has at 10.8 um.
 
-===== ========== ========== ================== ================= ===============
-layer direction  width (um) pitch              share of tracks   where
-===== ========== ========== ================== ================= ===============
-M1    vertical   0.018      rails, 0.54 um     rails only        cell rows
-M2    horizontal 0.018      rails, 0.54 um     rails only        cell rows
-M5    vertical   0.12       pair per 5.4 um    10 of 112, 9%     spine
-M6    horizontal 0.288      pair per 5.4 um    13 of 84, 16%     spine
-M7    vertical   0.544      pair per 5.4 um    22 of 84, 26%     spine
-M8    horizontal 1.6        pair per 10 um     91 of 125, 73%    spine, partitions
-M9    vertical   1.6        pair per 10 um     91 of 125, 73%    whole die
-===== ========== ========== ================== ================= ===============
+===== ========== ========== ================== ================== ===============
+layer direction  width (um) pitch              share of tracks    where
+===== ========== ========== ================== ================== ===============
+M1    vertical   0.018      rails, 0.54 um     rails only         cell rows
+M2    horizontal 0.018      rails, 0.54 um     rails only         cell rows
+M5    vertical   0.12       pair per 5.4 um    10 of 112, 9%      spine
+M6    horizontal 0.288      pair per 5.4 um    13 of 84, 16%      spine
+M7    vertical   0.544      pair per 5.4 um    22 of 84, 26%      spine
+M8    horizontal 2.0        pair per 6.25 um   all, 64% covered   spine, partitions
+M9    vertical   2.0        pair per 6.25 um   all, 64% covered   whole die
+===== ========== ========== ================== ================== ===============
 
-The straps of an M5 or M6 pair are 0.072 and 0.096 um apart, those of an M7,
-M8 or M9 pair half the pitch apart. M8 and M9 straps cover 32% of their layer
-and carry no signals, so their share costs no routing. In the spine, M4
-carries no supply at all and M6 keeps 84% of its tracks for the buses that
-run along the spine.
+The straps of an M5 or M6 pair are 0.072 and 0.096 um apart, those of an M7
+pair half the pitch apart and those of an M8 or M9 pair 1.125 um. No signal
+track is left on M8 and M9, which carry no signals, so their share costs no
+routing. The spine streams enter the partitions on M5, between the spine's
+and the partitions' own M5 supply pairs, and the new grid leaves M1 to M7 as
+they were. In the spine, M4 carries no supply at all and M6 keeps 84% of its
+tracks for the buses that run along it.
 
 IR drop plan
 ------------
@@ -129,23 +152,8 @@ macros at 3.5 mW each) and reports each rail's drop at 1.25 times that, summed
 over both levels, against 3%. Sign-off's check at the window power stays as a
 floor.
 
-A first estimate with assumed power (each partition 30 mW, every spine cell
-at an activity of 0.2) put the spine's worst cell at 1.54% on VDD and 1.36%
-on VSS, inside the top's 1.6%, after the spine's M7 pairs were made twice as
-dense (run top-4). The partitions' pins were not judged by it.
-
-Results
--------
-
-Sign-off's check on the partition's routed database (face-7), at the peak
-window's 23.77 mW with the macros topped up to 3.5 mW, reads 0.342% on VDD
-and 0.311% on VSS against 0.8%. On the top's routed database (top-9), at
-the window's 170.3 mW (142.6 mW of it in the six partitions), it reads
-1.495% on VDD at ``u_face_zn`` and 1.540% on VSS at ``u_face_yp`` against
-1.6%, fed only at the bumps' 486 points per rail. That run judged power and
-ir alone, because the whole run had stopped on the SRAMs' top-up in the
-top's power settings, which applies only where the layout holds the SRAMs
-and has been removed.
+Drop check
+----------
 
 ``make check-ir`` (``scripts/ir_peak.sh``) derives P_peak of each level from
 the workload's peak window, the window that sign-off's power check reads
@@ -186,60 +194,118 @@ runs in these steps:
    the spine moves the streaming faces' words, with the same clock rule and
    limit. The top is solved from the bump feed points with the partitions
    as fixed powers, once for each column's pair streaming.
+7. The worst pair of each rail is solved again with the solver's node
+   voltages written out, and once more with 10 mW added at the worst point's
+   instance. The second solve less the first is that instance's own
+   response, and each resistor's share of the worst drop is its conductance
+   times its voltage step in both solves. ``scripts/ir_report.py`` sums the
+   shares by part of the path (the M9 under the landings, along M9, V8,
+   along M8, V7, along M7, and M6 down to the cells), checks that they add
+   up to the worst drop, and writes the drop map of that solve and the worst
+   spine cell within 5.4 um of a partition's spine edge, where the streams
+   cross.
 
 Each drop is solved at P_peak and multiplied by 1.25, which is exact because
 the grid is linear. The partition's worst drop, from the streaming copy with
 the higher figure, is added to the top's worst drop at the spine cells or at
-the partitions' pins.
+the partitions' pins. On the full top, reading OpenROAD's environment array
+after the node dumps gave a garbled name, so the top level reads the names
+that its report needs beforehand. A bump file with a VDD point on a VSS strap
+(``tests/cases/ir_bad_bumps.toml``) fails the check before the simulation,
+and the split fails if its parts do not add up to the check's own worst
+drop. The whole check took 48 minutes on three cores (``build/pwrC/checkB``),
+17 of them in the Verilator build.
 
-We ran it on face-7's final database (``build/hxe_face/final/final.odb``)
-and top-9's final database, with parasitics extracted from the routing of
-both. The window is 442 to 1,521 ns, 1,079 cycles.
+Results
+-------
 
-=========================== ============= ========== =========== ==============
-partition copy              window cells  adds       half duty   counted power
-=========================== ============= ========== =========== ==============
-``u_face_xp`` (streaming)   13.56 mW      0.173      0.352 0.355 37.35 mW
-``u_face_xn`` (streaming)   13.55 mW      0.173      0.352 0.356 37.31 mW
-``u_face_yp``, ``yn``       12.30 mW      0          0.13 0.27   15.63 mW
-``u_face_zp``, ``zn``       11.40 mW      0          0 0         11.91 mW
-=========================== ============= ========== =========== ==============
+The window is 442 to 1,521 ns, 1,079 cycles. P_peak is 37.35 mW for a
+streaming partition (its cells at a scale of 5.78, set by the adds) and
+15.63 mW for an idle one, and 177.67 mW for the top. The derivation and its
+figures are in the run record "Static IR drop at 1.25 times peak power",
+section Peak power.
 
-The scale of both streaming copies is 5.78, set by the adds (1/0.173). The
-cells of each rise from 13.6 to 23.3 mW, and about 28,000 of its pins are
-held at one transition a cycle. The spine's cells rise from 18.75 mW in the
-window to 40.45 mW at the same scale, which gives 177.67 mW for the top with
-two faces streaming and four idle.
+The earlier grid, with 1.6 um straps every 10 um and one whole strap of each
+net under a landing, missed 3% on both rails on top-9's final database. We
+split the top's worst drop of each rail into the parts of its path from the
+solver's node voltages (step 7 above). In mV at 1.25 times P_peak:
 
-===== =============================== ============================ ========
-rail  top (bumps to partition pins)   partition (pins to cells)    sum
-===== =============================== ============================ ========
-VDD   2.67%, at ``u_face_zn``'s pins  0.37%                        3.04%
-VSS   2.83%, at ``u_face_yp``'s pins  0.37%                        3.20%
-===== =============================== ============================ ========
+=============================== ============= ============= ============= =============
+part                            VDD before    VSS before    VDD after     VSS after
+=============================== ============= ============= ============= =============
+M9 under the landings           0.61          0.25          0.29          0.00
+along M9                        5.41          6.05          3.46          3.53
+V8                              0.33          0.39          0.39          0.40
+along M8                        2.94          3.16          1.58          1.62
+V7                              0.42          0.41          0.51          0.42
+along the partition's M7 pin    8.97          9.48          3.20          2.80
+M6 and below                    0.02          0.06          0.01          0.02
+total                           18.71         19.81         9.44          8.79
+=============================== ============= ============= ============= =============
 
-Both rails still miss 3%, by 0.04 and 0.20 points. Top-8's global-route
-database gave the same figures, with the spine at 54.34 mW. The worst points
-are the partitions' pins, whose drop follows the partitions' power more than
-the spine's. The figure is
-an upper bound of the defined peak in three ways. One scale, set by the
-adds, is applied to every data net of a copy, although the slab halves only
-need 2.84. Random data toggles half as often as the one transition a cycle
-that a scaled net may reach. The spine takes the partitions' scale, although
-its dispatch to each streaming face is busy in 35% of the window's cycles
-and would need only 2.84. The 54
-bump centres and the 486 feed points of each rail are listed in the
-script's report (``build/checks/ir/ir_peak.rpt``).
+Before, the worst points were the pins of ``u_face_zn`` (VDD) and
+``u_face_yp`` (VSS), after they are those of ``u_face_xp`` and ``u_face_yp``.
+Almost all of the drop lay along M9, along M8 and along the partitions' own
+M7 pins between the V7 cuts and the middle of each pin, and the vias and the
+landings took little. The nearest M8 strap of a net lay 1.1 to 3.9 um from
+the pins' middle on top-9, and the V7 cuts of the other straps fed the
+middle through M7, which has 0.74 ohm a um at the pins' 0.544 um. The new
+grid attacks the three large parts with straps of twice the coverage and
+with M8 straps either side of the pins' middle, and a landing on two whole
+straps halved the landing's own share.
 
-Not done yet:
+We measured the new grid on top-9's final database with its supply wires
+rebuilt in the new pattern (cells, routing and the link strips of top-9 kept,
+``build/pwrC/top9g/final.odb``) and on face-7's final database. The whole
+check at the commit that brings this grid ran on it (``build/pwrC/checkB``,
+with the rebuilt top's own bump file), and its top level ran again on top-9
+as built (``build/pwrC/irD``) with the partition results and the window's
+dump of the check's last full run (``build/checks/ir``):
 
-- Top-9's grid still has the full-width stacks on every rail (see above),
-  which top-11 removes. The check has not been run on a grid without them.
-- No split of the scale by unit (adder, slab halves, link ports) was made,
-  because the flat netlist does not name the combinational cells by unit.
+===== ============== ============== ================= ================= ==================
+rail  top, before    top, after     partition         sum, before       sum, after
+===== ============== ============== ================= ================= ==================
+VDD   2.67%          1.35%          0.37%             3.04%             1.72%
+VSS   2.83%          1.26%          0.37%             3.20%             1.62%
+===== ============== ============== ================= ================= ==================
+
+Both rails now pass with 1.28 and 1.38 points to spare. The worst points are
+still partitions' pins in the north row. The spine's cells reach 7.03 mV
+(1.00%) on VDD and 5.50 mV on VSS, and the worst spine cell within 5.4 um of
+a partition's spine edge, where the streams cross, 3.95 mV and 5.25 mV. The
+place of each worst point, the bump table and the drop maps are in the run
+record "Static IR drop at 1.25 times peak power". Every figure is at the
+typical corner, and the partition's rest on the SRAMs' abstract and their
+fixed 3.5 mW, so all are estimates.
+
+Sign-off's check at window power read 1.495% on VDD and 1.540% on VSS
+against 1.6% on top-9's final database with the earlier grid. It has not
+been run on the new grid, because its configuration reads the top's final
+database and takes no other. We solved both databases ourselves at the same
+window power (every partition at sign-off's 23.77 mW, the spine's cells at
+their window activity, our check's resistances):
+
+===== ============================ ======================== ===================
+rail  top-9, our solve (sign-off)  rebuilt, our solve       rebuilt, scaled
+===== ============================ ======================== ===================
+VDD   1.361% (1.495%)              0.682%                   0.75%
+VSS   1.434% (1.540%)              0.636%                   0.68%
+===== ============================ ======================== ===================
+
+Our solve (``build/pwrC/winA`` and ``winB``) finds sign-off's worst points
+on top-9 and reads 7 to 10% below it, which fits sign-off's higher M9
+resistance (0.4 against 0.356 ohm a square), though we have not traced the
+difference. Scaled by that ratio, sign-off's top figure on the new grid
+should be near 0.75%, under half of its 1.6% limit. This is an estimate
+until sign-off runs on a database built with this grid.
+
+Not done yet
+------------
+
+- No top database has been built through routing with the new grid, so
+  neither DRC nor sign-off has seen its V7 and V8 arrays under 2 um straps.
+- Sign-off's power and ir checks have not been run on the new grid.
+- ``signoff/hxe_top.bumps.toml`` now follows the new grid on the present
+  floorplan, so checks on top-9's final database, whose straps lie
+  elsewhere, fail on its feed points until the top is rebuilt.
 - Only the typical corner at 0.7 V was analysed.
-
-The check took 29 minutes on these databases, 14 of them in the Verilator
-build of both netlists on 4 threads. A bump file with a VDD point on a VSS
-strap (``tests/cases/ir_bad_bumps.toml``) fails it in 12 s, before the
-simulation.

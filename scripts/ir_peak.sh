@@ -21,7 +21,8 @@ mkdir -p "$out" || fail "cannot make $out"
 report=$out/ir_peak.rpt
 sim=$out/sim
 rm -rf "$sim"
-rm -f "$report" "$out"/*.log "$out"/*.result "$out"/*.vcd "$out"/clock_nets_*.txt "$out"/face_*.csv "$out"/top_*.csv "$out"/bumps_*.vsrc
+rm -f "$report" "$out"/*.log "$out"/*.result "$out"/*.vcd "$out"/clock_nets_*.txt "$out"/face_*.csv "$out"/top_*.csv "$out"/bumps_*.vsrc \
+  "$out"/map_*.txt "$out"/outline.txt "$out"/worst_*.txt "$out"/probe_*.txt "$out"/split.args "$out"/ir_split.rpt
 mkdir -p "$sim" || fail "cannot make $sim"
 
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -133,6 +134,20 @@ IR_LEVEL=top IR_ODB=$top_odb IR_SDC=flow/hxe_top/func.sdc IR_OUT=$out IR_VCD=$si
 status=$?
 [ -f "$report" ] || fail "no report written, see $out/top.log"
 cat "$report"
+
+# DROP SPLIT AND MAPS
+# From the worst pair's node dump and the probe solve that the top level leaves for each net.
+split=$out/ir_split.rpt
+rm -f "$split"
+[ -f "$out/split.args" ] || fail "no drop split requested, see $out/top.log"
+while read -r net instance drop supply probe margin width height; do
+  timeout 20m python3 scripts/ir_report.py split "$out" --net "$net" --instance "$instance" --expect "$drop" \
+    --bumps "$bumps" --supply "$supply" --probe-w "$probe" --margin "$margin" --die "$width" "$height" >>"$split" \
+    || { cat "$split"; fail "no drop split of $net"; }
+  rm -f "$out"/worst_"$net"_*.txt "$out"/probe_"$net"_*.txt
+done <"$out/split.args"
+[ "$(grep -c '^split ' "$split")" -eq 2 ] || fail "the drop split does not cover both nets, see $split"
+cat "$split"
 last=$(tail -n 1 "$report")
 case $last in
   PASS*) [ $status -eq 0 ] || fail "top analysis ended with status $status after a pass, see $out/top.log" ;;

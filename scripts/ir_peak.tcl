@@ -79,6 +79,10 @@ if {$level in {bumps top}} {
   foreach line [split [read $handle] "\n"] {
     incr line_number
     set line [string trim $line]
+    if {[regexp {^# (VDD|VSS) bump at \(([0-9.]+), ([0-9.]+)\)} $line -> bump_net x y]} {
+      lappend centres($bump_net) [format "(%.1f,%.1f)" $x $y]
+      continue
+    }
     if {$line eq "" || [string index $line 0] eq "#" || $line eq {[power]}} continue
     if {[regexp {^sources\.(VDD|VSS)\s*=\s*\[$} $line -> net]} continue
     if {$line eq "\]"} {
@@ -126,6 +130,14 @@ if {$level in {bumps top}} {
       set ys [lsort -real [lmap point $landing {lindex $point 1}]]
       lappend bumps($net) [format "(%.1f,%.1f)" [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] \
         [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]]
+    }
+
+    # A generated bump file names each bump's centre, which the points only bracket.
+    if {[info exists centres($net)]} {
+      if {[llength $centres($net)] != [llength $bumps($net)]} {
+        fail "$::env(IR_BUMPS) names [llength $centres($net)] $net bumps, and its points form [llength $bumps($net)]"
+      }
+      set bumps($net) $centres($net)
     }
   }
   if {$level eq "bumps"} {
@@ -521,6 +533,66 @@ foreach {centre pair} $columns {
   }
 }
 
+# DROP SPLIT
+# The worst pair of each net is solved again with the solver's node dump, and once more with 10 mW added at
+# the worst point's instance. The second solve less the first is that instance's own response, from which
+# scripts/ir_report.py, run by ir_peak.sh, splits the worst drop into the parts of its path and draws the drop
+# map. psm writes the dump into the working folder, so these solves run in the output folder.
+set probe_w 10e-3
+set folder [file normalize $out]
+
+# The report's names are read from the environment before the dump solves. Read after them on the full top,
+# ::env gave a garbled element name (twice, on two databases), which a small grid did not reproduce.
+set top_odb $::env(IR_ODB)
+set window_text $::env(IR_WINDOW)
+set bump_file $::env(IR_BUMPS)
+proc dump_solve {net name} {
+  global folder
+  set here [pwd]
+  cd $folder
+  foreach file [glob -nocomplain psm_*.txt] { file delete $file }
+  set_debug_level PSM dump 2
+  analyze_power_grid -net $net -vsrc $folder/bumps_$net.vsrc
+  set_debug_level PSM dump 0
+  foreach {dump kept} {psm_nodes.txt nodes psm_V.txt V psm_cond.txt cond} {
+    if {![file exists $dump]} { fail "psm wrote no $dump for $name" }
+    file rename -force $dump ${name}_$kept.txt
+  }
+  foreach file [glob -nocomplain psm_*.txt] { file delete $file }
+  cd $here
+}
+
+# MAP FRAME
+proc microns {box} {
+  global dbu
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+set die_area [$block getDieArea]
+set handle [open $folder/outline.txt w]
+puts $handle [format "die %.3f %.3f %.3f %.3f" {*}[microns $die_area]]
+foreach inst $blocks {
+  puts $handle [format "block %s %.3f %.3f %.3f %.3f" [$inst getName] {*}[microns [$inst getBBox]]]
+}
+close $handle
+
+set handle [open $folder/split.args w]
+foreach net {VDD VSS} {
+  lassign $top_worst($net) drop - - inst
+  foreach name $faces {
+    set_pdnsim_inst_power -inst $name -power [dict get $face [expr {$name in [split $top_pair($net) +] ? "peak_w" : "idle_w"}]]
+  }
+  dump_solve $net worst_$net
+  set base_w 0.0
+  if {$inst in $faces} {
+    set base_w [dict get $face [expr {$inst in [split $top_pair($net) +] ? "peak_w" : "idle_w"}]]
+  }
+  set_pdnsim_inst_power -inst $inst -power [expr {$base_w + $probe_w}]
+  dump_solve $net probe_$net
+  set_pdnsim_inst_power -inst $inst -power $base_w
+  puts $handle [list $net $inst $drop $supply $probe_w $margin {*}[lrange [microns $die_area] 2 3]]
+}
+close $handle
+
 # The window's own power is read last, because its gated clocks would stay on the pins of a later peak dump.
 read_window $vcd {}
 set cells_window_w [cell_power]
@@ -536,8 +608,8 @@ proc line {text} {
 }
 line "Static IR drop at $margin times P_peak, $supply V supply, typical corner Liberty"
 line "partition [dict get $face odb], parasitics [dict get $face parasitics]"
-line "top       $::env(IR_ODB), parasitics $parasitics"
-line "Window $::env(IR_WINDOW) of the workload run, activity from $vcd"
+line "top       $top_odb, parasitics $parasitics"
+line "Window $window_text of the workload run, activity from $vcd"
 foreach text [dict get $face lines] {
   line "partition $text"
 }
@@ -550,7 +622,7 @@ line [format "Solved at P_peak, %d supply pins in the partition and %d in the to
   [dict get $face pins] $pins_top(VDD) $margin]
 line [format "M8 %s and M9 %s kOhm/um from %s, other layers and vias from %s" \
   $resistance(M8) $resistance(M9) $rules $platform/setRC.tcl]
-line "Bumps from $::env(IR_BUMPS): [llength $bumps(VDD)] VDD, [llength $bumps(VSS)] VSS, [llength $points(VDD)] and [llength $points(VSS)] feed points on M9"
+line "Bumps from $bump_file: [llength $bumps(VDD)] VDD, [llength $bumps(VSS)] VSS, [llength $points(VDD)] and [llength $points(VSS)] feed points on M9"
 foreach net {VDD VSS} {
   line "$net bump centres (um): [join $bumps($net) { }]"
 }
