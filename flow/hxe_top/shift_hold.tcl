@@ -15,8 +15,10 @@ set dbu [$block getDbUnitsPerMicron]
 # repair_timing leaves the chains' SI pins on flops behind the clock gates, whose branch arrives up to 75 ps
 # after the free one at FF: the hold buffer it would put at the previous flop's QN also delays that flop's
 # functional loads, whose setup it must keep. Each such SI pin gets hold cells of its own instead, placed
-# beside it, a round at a time until every SI pin has 20 ps of hold at FF.
-set margin 20.0
+# beside it, a round at a time until every SI pin has 10 ps of hold at FF. The hold stage after global route
+# checks shift hold again with routed estimates. At 20 ps, top-12 still took 8,210 cells on 10,908 SI pins,
+# since a neighbour on the same clock leaf has about that much to spare.
+set margin 10.0
 set report $::env(TOP_RESULTS)/reports/4_2_shift_hold.txt
 file mkdir [file dirname $report]
 set added 0
