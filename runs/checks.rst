@@ -57,6 +57,29 @@ check-ir            VDD 3.04% (top 2.67%, partition 0.37%), VSS 3.20%        FAI
 check-scan-top      44 chains, 10,926 top flops, every chain shifts exactly  PASS
 =================== ======================================================== ========
 
+On face-8's final database (partition checks only, the top not yet built
+on it), with the scripts as at 95a4878:
+
+=================== ======================================================== ========
+target              figure                                                   result
+=================== ======================================================== ========
+check-utilization   52.70% of the core (window 51 to 55%)                    PASS
+check-floorplan     pins on their edges, 0 spine pins under the top's M5    PASS
+(final)             straps, 6 chains of 777 to 781 flops, layers to M6
+check-scan          6 chains, 3,955 to 3,959 cycles compared, 0 mismatches   PASS
+check-slvt          1.20% of 22,411 cells                                    PASS
+=================== ======================================================== ========
+
+The new spine-pin rule of the floorplan check fails on face-7's database
+(81 pins under the straps, for example ``dsp_copy_tag[5]`` at x 70.524 um).
+
+``make check-bist`` (``bist_netlist.rst``) ran on face-7's and top-9's final
+netlists. ``check-ir`` with the new top grid ran on top-9's database with
+its supply rebuilt by a scratch script (``ir_report.rst``): VDD 1.72% and VSS
+1.62% against 3%. The check reads the bump file, which now follows the new
+grid on top-13's die, so it fails on top-9's database until the top is
+rebuilt.
+
 The IR figures equal those read on top-8's global-route database to the
 second decimal, with the worst points at the same places (u_face_zn for VDD,
 u_face_yp for VSS). Both lie at partitions' pins, where the drop depends
