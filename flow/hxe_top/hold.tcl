@@ -88,6 +88,11 @@ for {set round 1} {$round <= 6} {incr round} {
     set input [sta::sta_to_db_pin $pin]
     set inst [$input getInst]
     set net [$input getNet]
+    # A link net runs straight from its die pin to the partition and has no rows beside it for a cell.
+    if {[$net isDoNotTouch]} {
+      dict set skipped $name [format "hold %.1f ps at %s on the unbuffered link net [$net getName]" $slack $corner]
+      continue
+    }
     set master [[ord::get_db] findMaster $cell_name]
     set cell [odb::dbInst_create $block $master hold_cell_[incr added]]
     set output [odb::dbNet_create $block hold_cell_[set added]_net]
