@@ -34,7 +34,11 @@ set_case_analysis 0 [get_ports scan_mode]
 # then ran for 20 minutes without ending. Flat timing also reads hold inside a partition 4 to 6 ps worse
 # than its view does.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
+# The SI pins are left to the shift hold stage, which places their cells beside them at its own margin: with
+# scan_en free here as well, top-12 put 8,088 cells on SI pins in this step and 8,210 more in that stage.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement
 estimate_parasitics -placement
