@@ -30,6 +30,7 @@ top-8    global route       +3.3       0         -97.2     0         32,444 not 
 top-9    routed, 3 passes   -2.5       -9.9      -1.3      0         4,088  117,574    75,286
 top-10   hold stage         -15.3      -622.0    +10.0     0         none   117,428    70,214
 top-11   hold stage         -2.1       -2.1      +7.6      0         none   117,428    71,870
+top-12   hold stage         -0.6       -1.2      -17.4     0         none   116,392    63,490
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -119,6 +120,16 @@ top-11   hold stage         -2.1       -2.1      +7.6      0         none   117,
   hold stage. Its detailed route left 1,932 violations after three passes
   (4,088 for top-9); nothing after the route has run. See
   ``top_signoff_whole.rst``.
+- top-12: top-11's synthesis on face-7's views with the link strips removed,
+  early clock leaves delayed to the mean, chains ordered by clock leaf within
+  windows of 24, and hold repaired in both modes at three corners (flow as
+  at 232c188 for the hold stage). A first version of the chain order
+  overflowed global routing and was stopped. Hold is the flow's view and
+  leaves 1,548 partition link pins short (-26.8 ps at FF). See
+  ``top_flow_rework.rst``.
+- top-13: the top's synthesis of the RTL at b4b81e1 (38,163 cells) on
+  face-8's views and the new grid (die 463.104 x 313.200 um, 54 bumps),
+  begun in this flow; not yet past placement when this table was written.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3
