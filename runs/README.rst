@@ -31,6 +31,7 @@ top-9    routed, 3 passes   -2.5       -9.9      -1.3      0         4,088  117,
 top-10   hold stage         -15.3      -622.0    +10.0     0         none   117,428    70,214
 top-11   hold stage         -2.1       -2.1      +7.6      0         none   117,428    71,870
 top-12   hold stage         -0.6       -1.2      -17.4     0         none   116,392    63,490
+top-13   placement repair   -575.8     -208,177  not run   not run   none   not read   not read
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -128,8 +129,9 @@ top-12   hold stage         -0.6       -1.2      -17.4     0         none   116,
   leaves 1,548 partition link pins short (-26.8 ps at FF). See
   ``top_flow_rework.rst``.
 - top-13: the top's synthesis of the RTL at b4b81e1 (38,163 cells) on
-  face-8's views and the new grid (die 463.104 x 313.200 um, 54 bumps),
-  begun in this flow; not yet past placement when this table was written.
+  face-8's views and the new grid (die 463.104 x 313.200 um, 54 bumps).
+  Stopped in placement repair at -575.8 ps: the placer spread the grid
+  port's write buffer over most of the spine. See ``top_flow_rework.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

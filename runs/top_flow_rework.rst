@@ -84,6 +84,25 @@ since a port's reference clock and its register share no path for
 reconvergence credit. Both misses come from the tree's insertion delay, which
 the register tree has because it waits for the far partitions' trunk.
 
+Top-13 stopped in placement repair
+----------------------------------
+
+Top-13 (the RTL at b4b81e1, 38,163 cells; face-8's views; the new grid;
+die 463.104 x 313.200 um with columns 156.6 um apart) reached placement repair
+with setup at -575.8 ps over 1,553 endpoints, and we stopped it. With ideal
+clocks its global placement reads -1,042.5 ps at the grid port's write data
+registers, against -50.8 ps for top-12 at the same stage::
+
+    u_grid_port.buffer_read_pointer[1] -> place10892 (324.6 ps) -> place10863 (504.3 ps) -> place10852 (393.3 ps)
+        -> ... -> u_grid_port.grid_wr_data[47]/D   slack -1042.49
+
+The placer spread the write buffer's 4,320 entry registers from x 25 to
+367 um (mean 170 um), where top-12 had them within 26 to 253 um (mean 128 um),
+so the 16-to-1 read mux behind the write data registers at x 7 to 21 um spans
+most of the spine. A region for the write buffer beside the grid port
+cluster is the next change; it was not tried. Top-13's databases stop at
+``3_1_global.odb``.
+
 Not done
 --------
 
