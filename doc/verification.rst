@@ -114,9 +114,11 @@ At the ports, in every run:
   The present RTL meets both exactly;
 - grid read requests and writes keep address and data while valid and not
   ready;
-- from the 20th clk edge of a core reset, no flit, credit or grid request, and
-  ``grid_rd_ready`` low; the partitions take their reset through a pipeline, so
-  the first edges are not judged;
+- from the third clk edge of a core reset, no flit, credit or grid request, and
+  ``grid_rd_ready`` low. A partition registers its ``rst_n`` pin like its other
+  inputs, so its link output registers clear at the second edge;
+- ``grid_rd_ready`` low at the first three clk edges after ``rst_n`` rises (two
+  synchronizer stages and the ready's own register);
 - between the done status and the next start command, no flit, credit or grid
   request, although early neighbors fill the receive FIFOs;
 - ``apb_pready`` high outside the APB reset and its synchronizer edges,
@@ -242,7 +244,7 @@ check      hxe_top                       hxe_face
 ========== ============================= =============================
 coverage   99.0% of lines, 98.7% of      99.2% of lines, 99.2% of
            branches                      branches
-mutants    27 of 30, control 18 of 20    28 of 30, control 17 of 20
+mutants    28 of 30, control 19 of 20    28 of 30, control 18 of 20
 ========== ============================= =============================
 
 Coverage runs in CI at both levels. The partition's two missed lines and one
@@ -263,10 +265,6 @@ cycles after its command. The partition's layout must be rebuilt for the
 change, because the assertions reach its synthesis
 (``runs/top_signoff_whole.rst``).
 
-The top's survivors were a clock-gate enable held open (power only), a reset
-synchronizer stage stuck at 1, a zn transmit block term and a zn disabled-face
-term. The disabled run has since gained a fold with zn disabled.
-
 Observations that no rule decides:
 
 - The first fold after a reset takes 58 cycles less at the ports than later
@@ -276,6 +274,66 @@ Observations that no rule decides:
   sends fill the wait for the received halo.
 - The bench takes the FIFO depth from the package (``RX_FIFO_DEPTH`` = 7), so
   the loop run uses the 14-cycle loop that the interface gives for depth 7.
+
+Mutants
+~~~~~~~
+
+Sign-off's default draw left the survivors below at the two levels. The draw
+depends only on the RTL, so the same mutants come back until a test catches
+them. Two are caught by the port checks on the reset edges, and the rest
+change nothing at the top's ports.
+
+====== ======= ================================================ =====================
+level  number  change                                           outcome
+====== ======= ================================================ =====================
+top    18      ``u_core_reset_sync.meta`` stuck at 1            caught in every run
+top    22      ``!position_in_block`` stuck at 1 in zn's        equivalent
+               ``send``
+top    24      zp's compute gate enable held open               equivalent, power only
+top    96      yp's compute gate enable held open               equivalent, power only
+face   7       receive half gate enable held open               equivalent, power only
+face   17      BIST ``access`` stuck at 0                       not observable with
+                                                                fault-free macros
+face   91      ``rx_credit`` register without its reset         caught by reset_core
+                                                                and resets
+face   95      BIST ``done`` stuck at 1                         equivalent
+face   109     ``received`` register without its reset          equivalent
+====== ======= ================================================ =====================
+
+Mutant 18 lets the core synchronizer release one edge early, so
+``grid_rd_ready`` is already high at the third edge after ``rst_n`` rises. The
+check on the first three edges catches it at the power-on reset of every run.
+Mutant 91 returns a credit at the second edge of a core reset for a pop that
+the reset cancels, while the flit itself is lost with the FIFO contents. The
+quiet check in reset therefore starts at the third edge, and the core resets in
+mid-traffic of reset_core and resets catch the credit.
+
+The others change nothing at the top's ports, for these reasons:
+
+- Mutant 22 only matters where a face reaches a block position that is already
+  staged. zn's fold block (168 to 195) is the tail of its pass and its stages are
+  positions 0 to 167, so the staged pointer never passes 168 before the block.
+  Its unfold has no block. The same term on a y face would send a stale word,
+  because the y orders stage positions after the block.
+- Mutants 24 and 96 hold a partition's compute clock open. The gate closes only
+  after the sequencer drops ``ctl_active``, when the dispatch, forward and
+  pipeline valid bits are low, the positions are at rest and the adder has
+  drained. The gated registers that still change are data registers that no
+  output reads without their valid bit, and the adder's ``sum_data``, which the
+  merge bus takes only with ``sum_valid``.
+- Mutant 7 clocks the receive macros while their enable is low, so they only
+  drive unknown read data. Every read is used at the next edge, before such a
+  cycle.
+- Mutant 17 stops the BIST from touching the macros, which shows only when a
+  macro fails. The macro model that sign-off supplies never fails and the bench
+  cannot reach inside ``dut`` to plant a fault, so no run sees it. An exchange
+  writes every position before it reads it, so the contents that the BIST
+  leaves are never seen either.
+- Mutant 95 holds a face's ``bist_done`` high. The top ends a BIST only after
+  every face has shown busy and none is busy, and a face's busy falls at the
+  edge at which its done rises, so the done term adds nothing.
+- Mutant 109 sends a ``ctl_received`` pulse at the second edge of a core reset,
+  into a sequencer that the same reset clears for at least the minimum length.
 
 Not checked
 -----------

@@ -36,6 +36,8 @@ module hxe_top_tb;
   localparam int UNFOLD_WRITES = 1352;
   localparam int RESET_SKEW = 8;                   // S, largest reset skew between linked nodes
   localparam int APB_RESET_CYCLES = 4;
+  localparam int ASSERT_EDGES = 2;                 // partition rst_n register and the port register
+  localparam int RELEASE_EDGES = 3;                // two synchronizer stages and the ready register
   localparam int LOOP_TOLERANCE = 60;              // two exchanges of status polling at 2 pclk
   localparam int BIST_MIN_CYCLES = 2340;            // about 2,600 cycles, within 10%
   localparam int BIST_MAX_CYCLES = 2860;
@@ -137,6 +139,7 @@ module hxe_top_tb;
   // MONITORS
   logic   quiet;                              // no exchange may run
   int     reset_edges;
+  int     release_edges;                      // clk edges since rst_n rose
   logic   watch_peak;
   realtime peak_start;
   realtime peak_end;
@@ -334,12 +337,13 @@ module hxe_top_tb;
   // PORT CHECKS
   // ---------------------------------------------------------------------------
 
-  // Ports quiet deep in the core reset and while no exchange may run. The
-  // partitions take their reset through a pipeline, so the check starts 20
-  // edges into the reset.
+  // Ports quiet in the core reset and while no exchange may run. A partition
+  // registers its rst_n pin like every other input, so its link output
+  // registers clear at the second edge of the reset and are judged from the
+  // third. A pop caught by the reset must not return its credit.
   always @(posedge clk) begin
     reset_edges = rst_n ? 0 : reset_edges + 1;
-    if (reset_edges > 20 || (quiet && rst_n)) begin
+    if (reset_edges > ASSERT_EDGES || (quiet && rst_n)) begin
       for (int f = 0; f < FACES; f++) begin
         if (tx_valid[f])
           fail($sformatf("%s tx_valid while %s", FACE_NAMES[f], rst_n ? "idle" : "in reset"));
@@ -351,8 +355,20 @@ module hxe_top_tb;
       if (grid_wr_valid)
         fail($sformatf("grid write while %s", rst_n ? "idle" : "in reset"));
     end
-    if (reset_edges > 20 && grid_rd_ready)
+    if (reset_edges > ASSERT_EDGES && grid_rd_ready)
       fail("grid_rd_ready high in reset");
+  end
+
+  // The core leaves reset through two synchronizer stages, and grid_rd_ready
+  // comes from a register behind them, so it must stay low at the first three
+  // clk edges after rst_n rises.
+  always @(posedge clk) begin
+    if (!rst_n)
+      release_edges = 0;
+    else if (release_edges <= RELEASE_EDGES)
+      release_edges++;
+    if (rst_n && release_edges <= RELEASE_EDGES && grid_rd_ready)
+      fail($sformatf("grid_rd_ready high at clk edge %0d after the core reset", release_edges));
   end
 
   // Exchange span at the ports, free of the status polling steps.
@@ -1454,6 +1470,7 @@ module hxe_top_tb;
     watch_peak = 0;
     silent_neighbors = 0;
     reset_edges = 0;
+    release_edges = RELEASE_EDGES + 1;
     // The resets rise at time 0 and fall 50 ps later, ahead of the first clock edge at 100 ps or later. The
     // falling edge clears the asynchronous reset synchronizers from any start state, as a level does in
     // silicon; a reset held low from time 0 gives a simulator no edge to act on.
