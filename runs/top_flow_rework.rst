@@ -106,6 +106,9 @@ cluster is the next change; it was not tried. Top-13's databases stop at
 Not done
 --------
 
-- top-12 is routed for its first pass only, to judge the route (the count is
-  added below once the pass ends). It is not extracted or signed off.
+- top-12's detailed route (8 threads, the router's own iterations) ended its
+  first pass with 27,326 violations, against 29,941 for top-9's first pass
+  on 13 threads, and was stopped at the start of the second pass for the
+  session's end. Where the violations lie was not read. It is not extracted
+  or signed off.
 - The tree's insertion delay is not yet reduced.
