@@ -72,6 +72,126 @@ foreach port [$block getBTerms] {
 }
 puts "$members cells in the grid port cluster"
 
+# WRITE BUFFER
+# The grid port's write buffer (16 entries of 270 bits, 4,320 registers) reaches the write data registers
+# in the cluster through a 16-to-1 read mux. Left free, the placer spread the entries from x 25 to 367 um in
+# top-13 (mean 170 um), and global placement read -1,042.5 ps at the write data registers, behind the read
+# pointer's buffered select lines. A region for the entries and their mux (two tries, at 36% and 30% of its
+# area) did not converge: global placement diverged in it at 25 to 38% overflow.
+# The entries are therefore placed here as a datapath beside the cluster and held during global placement:
+# the 16 entries of each bit side by side in one row, the bits in the order of the pins that they reach,
+# so that each bit's mux stays local and its output runs straight west to its register in the cluster.
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
+}
+proc output_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+# The first register that a register reaches through combinational cells alone.
+proc next_register {inst} {
+  set frontier [output_nets $inst]
+  set seen {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} continue
+        if {[is_register $load]} { return $load }
+        if {[dict exists $seen [$load getName]]} continue
+        dict set seen [$load getName] 1
+        lappend next {*}[output_nets $load]
+      }
+    }
+    set frontier $next
+  }
+  return NULL
+}
+# The y of the pin that a register drives through combinational cells (its inverter and port buffer).
+proc pin_y {inst} {
+  set frontier [output_nets $inst]
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] { return [[$bterm getBBox] yMin] }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [is_register [$iterm getInst]]} continue
+        lappend next {*}[output_nets [$iterm getInst]]
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+set bits [dict create]
+set entries 0
+set held {}
+foreach inst [$block getInsts] {
+  if {![string match {u_grid_port.g_buffer*entry_value*} [$inst getName]]} continue
+  set target [next_register $inst]
+  if {$target eq "NULL"} { error "entry [$inst getName] reaches no register" }
+  dict lappend bits [$target getName] $inst
+  incr entries
+}
+set order {}
+set inner 0
+dict for {target members} $bits {
+  set y [pin_y [$block findInst $target]]
+  # The column bits go to registers inside the port, which drive no pin: they take the spine's middle.
+  if {$y eq ""} {
+    set y [expr {([tcl::mathfunc::min {*}$spine] + [tcl::mathfunc::max {*}$spine]) / 2}]
+    incr inner
+  }
+  lappend order [list $y $target]
+}
+set order [lsort -integer -index 0 $order]
+set spine_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [tcl::mathfunc::min {*}$spine] || [$box yMax] > [tcl::mathfunc::max {*}$spine]} continue
+  if {[$box xMin] > round($cluster_width * $dbu) || [$box xMax] < round(150 * $dbu)} continue
+  lappend spine_rows [$box yMin]
+}
+set spine_rows [lsort -integer -unique $spine_rows]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set buffer_start [expr {round(($cluster_width + 2.0) * $dbu / $site) * $site}]
+set buffer_end [expr {round(148.0 * $dbu)}]
+set per_row [expr {int(ceil(double([llength $order]) / [llength $spine_rows]))}]
+set pitch [expr {($buffer_end - $buffer_start) / (16 * $per_row) / $site * $site}]
+set index 0
+set row_bits [dict create]
+foreach entry $order {
+  set members [lsort -dictionary [lmap inst [dict get $bits [lindex $entry 1]] {$inst getName}]]
+  set row [expr {$index * [llength $spine_rows] / [llength $order]}]
+  dict incr row_bits $row
+  set slot [expr {([dict get $row_bits $row] - 1) * 16}]
+  foreach name $members {
+    set inst [$block findInst $name]
+    $inst setLocation [expr {$buffer_start + $slot * $pitch}] [lindex $spine_rows $row]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr slot
+  }
+  incr index
+}
+puts "WRITE BUFFER $inner output registers drive no pin"
+puts [format "WRITE BUFFER %d entry registers for %d output registers in %d rows, %d bits a row, pitch %.3f um, x %.1f to %.1f um" \
+  $entries [llength $order] [llength $spine_rows] $per_row [expr {$pitch / double($dbu)}] \
+  [expr {$buffer_start / double($dbu)}] [expr {$buffer_end / double($dbu)}]]
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
 # The legalizer keeps every other cell out of the fence, so cells that the
 # resizer adds inside it join it before each legalization.
 proc join_fence {group} {
@@ -85,7 +205,18 @@ proc join_fence {group} {
     $group addInst $inst
     incr joined
   }
-  puts "$joined cells joined the grid port cluster"
+  set area 0
+  foreach inst [$group getInsts] { set area [expr {$area + [cell_area $inst]}] }
+  set fence_area [expr {[$fence getDX] * double([$fence getDY]) / [[ord::get_db_block] getDbUnitsPerMicron] ** 2}]
+  puts [format "%d cells joined %s: %d cells, %.1f um2 in %.1f um2 (%.1f%%)" $joined [$group getName] \
+    [llength [$group getInsts]] $area $fence_area [expr {100.0 * $area / $fence_area}]]
+}
+
+# Legalization that fails keeps its database for inspection: the log names the cells it could not place.
+proc legalize {name} {
+  if {![catch {detailed_placement} message]} return
+  write_db $::env(TOP_RESULTS)/${name}_failed.odb
+  error "legalization failed, database kept as ${name}_failed.odb: $message"
 }
 
 # GLOBAL PLACEMENT
@@ -97,6 +228,8 @@ proc join_fence {group} {
 # most 38% with setup +23.7 ps at placement; 0.45 with routability-driven
 # placement gave 42% and +27.6 ps.
 global_placement -timing_driven -density 0.40 -pad_left 1 -pad_right 1
+# The write buffer's entries move again from here on, in legalization and repair.
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
 source $::env(HXE_TOP_FLOW)/scan_stitch.tcl
@@ -137,7 +270,7 @@ foreach port [$block getBTerms] {
 }
 puts "$moved port buffers moved to their pins"
 join_fence $group
-detailed_placement
+legalize 3_1_global
 write_db $::env(TOP_RESULTS)/3_1_global.odb
 
 # REPAIR
@@ -150,7 +283,7 @@ repair_design
 # Repair aims 20 ps past zero, which the clock tree and routing will take.
 repair_timing -setup -setup_margin 20 -skip_pin_swap
 join_fence $group
-detailed_placement
+legalize 3_2_place
 
 # check_placement stops with a vector range error while the fence is in the
 # database, and no later stage needs it, so it goes once the placement is legal.
