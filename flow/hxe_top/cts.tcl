@@ -9,8 +9,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M6
 
 set block [ord::get_db_block]
+# The tree and the partitions' trunk are built of SLVT buffers, and the stages that only delay are LVT.
+# Every register path's 5% derate grows with the tree's insertion delay: top-12's LVT tree put the registers
+# at 690 ps, whose derate took about 65 ps from the grid port's R8 paths and left 1,548 partition link pins
+# 26.8 ps short of hold at FF.
 set buffer BUFx12_ASAP7_75t_L
-set trunk_buffer BUFx16f_ASAP7_75t_L
+set tree_buffer BUFx12_ASAP7_75t_SL
+set trunk_buffer BUFx16f_ASAP7_75t_SL
 
 # CLOCK WIRES
 # The platform's clock estimate is 51 ohm/um; the tree is routed on M4 to M6, and M5 has 19.
@@ -47,7 +52,7 @@ foreach inst $partitions {
 }
 
 # TREE
-clock_tree_synthesis -root_buf $buffer -buf_list $buffer -sink_clustering_enable -dont_use_dummy_load
+clock_tree_synthesis -root_buf $tree_buffer -buf_list $tree_buffer -sink_clustering_enable -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -79,10 +84,14 @@ puts [format "PARTITION TARGET insertion %.1f ps, pin arrival %.1f ps at SS" $in
 
 # PARTITION TRUNK
 # The partitions' clock pins face the spine at three columns. A trunk of BUFx16f runs along the spine's
-# middle from the port, with a buffer at most every 50 um, and each column branches north and south
+# middle from the port, with a buffer at most every 100 um, and each column branches north and south
 # to its pins. top-6 had a buffer every 160 um, which took 90 ps a column (151 um) at SS, brought the
 # farthest partitions' pins to 306 ps, and so delayed the register tree by six stages (136 ps) to meet them;
-# the deeper tree then cost the input ports' hold its 5% derate on every extra stage.
+# the deeper tree then cost the input ports' hold its 5% derate on every extra stage. At 50 um (top-12), each
+# LVT BUFx16f took 31 to 35 ps with 8.6 fF of load, of which the wire's own delay was about 3 ps, so the
+# trunk reached the z column (about 390 um) at 363 ps and the register tree again waited six stages. At
+# 100 um the wire adds about 15 ps a step and the buffer's delay barely grows, so the trunk is SLVT with a
+# buffer at most every 100 um.
 proc place_buffer {name driver x y {master ""}} {
   global block buffer dbu
   if {$master eq ""} { set master $buffer }
@@ -156,7 +165,7 @@ foreach inst $partitions {
 }
 set trunk $root_net
 set trunk_x 2.0
-set step 50.0
+set step 100.0
 set index 0
 foreach x [lsort -integer [dict keys $columns]] {
   set column_x [expr {$x / double($dbu)}]
