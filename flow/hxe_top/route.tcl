@@ -8,7 +8,8 @@ set_routing_layers -signal M2-M7 -clock M4-M6
 # DETAILED ROUTE
 # The router runs its own iterations to the end. Top-9 and top-11 stopped after three passes and left
 # 4,088 and 1,932 violations, most of them on M2 in the link strips and the spine.
-detailed_route -output_drc $::env(TOP_RESULTS)/reports/6_route_drc.rpt -verbose 1
+# A report after every pass shows where the violations lie while the route goes on.
+detailed_route -output_drc $::env(TOP_RESULTS)/reports/6_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 write_db $::env(TOP_RESULTS)/6_detail_route.odb
 
 # FILL
