@@ -78,9 +78,9 @@ puts "$members cells in the grid port cluster"
 # top-13 (mean 170 um), and global placement read -1,042.5 ps at the write data registers, behind the read
 # pointer's buffered select lines. A region for the entries and their mux (two tries, at 36% and 30% of its
 # area) did not converge: global placement diverged in it at 25 to 38% overflow.
-# The entries are therefore placed here as a datapath beside the cluster and held during global placement:
-# the 16 entries of each bit side by side in one row, the bits in the order of the pins that they reach,
-# so that each bit's mux stays local and its output runs straight west to its register in the cluster.
+# The entries are therefore placed here as a datapath beside the cluster and held during global placement,
+# the bits in the order of the pins that they reach, so that each bit's mux stays local and its output
+# runs straight west to its register in the cluster.
 proc is_register {inst} {
   return [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]
 }
@@ -163,27 +163,35 @@ set spine_rows [lsort -integer -unique $spine_rows]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set buffer_start [expr {round(($cluster_width + 2.0) * $dbu / $site) * $site}]
 set buffer_end [expr {round(148.0 * $dbu)}]
-set per_row [expr {int(ceil(double([llength $order]) / [llength $spine_rows]))}]
-set pitch [expr {($buffer_end - $buffer_start) / (16 * $per_row) / $site * $site}]
+# Bands of 16 rows, one row an entry: each bit's entries stand in one column of its band, so that its
+# read mux gathers them over 4.3 um upright and only its output runs west, in the horizontal layers that
+# the spine's buses fill. Entries side by side in a row (the first datapath try) put every mux's inputs
+# on the horizontal layers too, and global routing did not clear its overflow.
+set bands [expr {[llength $spine_rows] / 16}]
+set per_band [expr {int(ceil(double([llength $order]) / $bands))}]
+set pitch [expr {($buffer_end - $buffer_start) / $per_band / $site * $site}]
+set first_row [expr {([llength $spine_rows] - $bands * 16) / 2}]
 set index 0
-set row_bits [dict create]
+set band_bits [dict create]
 foreach entry $order {
   set members [lsort -dictionary [lmap inst [dict get $bits [lindex $entry 1]] {$inst getName}]]
-  set row [expr {$index * [llength $spine_rows] / [llength $order]}]
-  dict incr row_bits $row
-  set slot [expr {([dict get $row_bits $row] - 1) * 16}]
+  if {[llength $members] > 16} { error "[lindex $entry 1] is reached by [llength $members] entries" }
+  set band [expr {$index * $bands / [llength $order]}]
+  dict incr band_bits $band
+  set column [expr {[dict get $band_bits $band] - 1}]
+  set row [expr {$first_row + $band * 16}]
   foreach name $members {
     set inst [$block findInst $name]
-    $inst setLocation [expr {$buffer_start + $slot * $pitch}] [lindex $spine_rows $row]
+    $inst setLocation [expr {$buffer_start + $column * $pitch}] [lindex $spine_rows $row]
     $inst setPlacementStatus FIRM
     lappend held $inst
-    incr slot
+    incr row
   }
   incr index
 }
 puts "WRITE BUFFER $inner output registers drive no pin"
-puts [format "WRITE BUFFER %d entry registers for %d output registers in %d rows, %d bits a row, pitch %.3f um, x %.1f to %.1f um" \
-  $entries [llength $order] [llength $spine_rows] $per_row [expr {$pitch / double($dbu)}] \
+puts [format "WRITE BUFFER %d entry registers for %d output registers in %d bands of 16 rows, %d bits a band, pitch %.3f um, x %.1f to %.1f um" \
+  $entries [llength $order] $bands $per_band [expr {$pitch / double($dbu)}] \
   [expr {$buffer_start / double($dbu)}] [expr {$buffer_end / double($dbu)}]]
 
 proc cell_area {inst} {
