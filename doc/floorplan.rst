@@ -324,11 +324,14 @@ port is left without a place.
 Port buffers and the grid port cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every port has a buffer of its own. After global placement each buffer is
-moved to the row point nearest its pin and the placement is legalized, so the
-port's outside driver sees only a short wire. The link buffers stand in the
-edge strips, straight between the die pin and the partition pin. The others
-stand at the spine's ends.
+Every spine port has a buffer of its own. After global placement each buffer
+is moved to the row point nearest its pin and the placement is legalized, so
+the port's outside driver sees only a short wire. The buffers stand at the
+spine's ends. The link ports have none: each link net runs about 1 um straight
+from its die pin to its partition's pin, whose own port buffer meets the port
+limits (BUFx2 driver, 5 fF load), and the flow keeps the 3,096 link nets from
+every buffering and repair. The edge strips that held link buffers until top-11
+are gone (``runs/top_flow_rework.rst``).
 
 ``grid_wr_ready`` and ``grid_rd_req_ready`` drive the hold enables of their
 output registers in the same cycle, with about 200 ps for 269 loads. Every cell
@@ -338,6 +341,21 @@ together with the buffers of the ports there. The legalizer keeps all other
 cells out of the fence, so cells that the resizer adds inside it join it
 before each legalization. The fence is removed once the placement is legal,
 because ``check_placement`` stops on a database that holds it (run top-3).
+
+The grid port's write buffer (16 entries of 270 bits) feeds the write data
+registers in the fence through a 16-to-1 read mux. Its 4,320 entry registers
+are placed by the flow before global placement, as a datapath beside the
+fence from x 26 to 148 um: 13 bands of 16 rows, one row an entry, so that
+each bit's 16 entries stand in one column of its band, 5.78 um from the
+next, and the bits run in the order of the west pins that their output
+registers drive. They are held during global placement and move freely from
+legalization on. Each bit's mux then gathers its entries upright, and only
+its output runs west. Left free, the placer spread the entries over most of
+the spine (top-13's first placement, x 25 to 367 um) and the read mux missed
+setup by 1,042 ps; a placement region for them did not converge. The
+datapath is not yet routable without overflow: the spine's west end also
+carries the dispatch and merge buses in full, and a trial global route of
+top-13 after the tree kept 328 overflow there (``runs/top13_placement.rst``).
 
 Placement figures
 ~~~~~~~~~~~~~~~~~
