@@ -69,3 +69,68 @@ Not checked here
 - Five mutants survived the partition's run within the bars (a slab clock
   gate enable, two BIST terms, two receive-port reset terms).
 - The top has not yet been built on face-8's views.
+
+Face-9: a hold margin on the link inputs
+========================================
+
+Top-12 left 1,548 link receive pins of the partitions 26.8 ps short of hold
+at FF. At the top, a partition's clock pin sits behind about 330 to 420 ps of
+the top's tree, whose 5% derate the partition's own timing does not carry,
+and the top has no cell between a link port and its partition pin to repair
+with. Face-9 is face-8 rebuilt from synthesis with the flow's SDC
+(``flow/hxe_face/flow.sdc``) repairing the link inputs' hold against an
+arrival 40 ps before the mean. Sign-off's SDC keeps the locked budget of 0.
+Synthesis gave the same 17,642 cells.
+
+The first whole sign-off run of face-9 (ECO at a hold margin of 5 ps) failed
+on one scan path::
+
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.002611 ns (at least 0), data_word[75]$_DFF_P_/QN to u_adder.sum_data[73]$_DFF_P_/SI; 1 of 9919 endpoints miss
+    FAIL  record       18 of 19 items passed
+            fail cell_area_um2: 3496.1, recorded as 3413.5 (within 68.3)
+
+The ECO stage's own view had read every hold slack at 8.2 ps or more before
+it repaired, so on this direct QN-to-SI hop between two clock leaves the flow
+and sign-off differ by at least 10.8 ps. Two ECO changes were tried on
+face-9's routed database and neither is kept:
+
+- Hold repaired to 15 ps in place of 5: the ECO added 996 hold buffers, sent
+  6,422 nets to the router, and the router stopped in its third pass on a
+  pin without access points (``DRT-1231`` at
+  ``u_adder.sum_data[107]/SI``).
+- The same, and on that error every signal wire destroyed and the partition
+  routed again from the incremental guides: the router ended its 64 passes
+  at 212 violations, stuck from the seventh pass on (72 M2 shorts, 43 M2
+  and 29 M1 spacing, 94 with a supply net, many at clock nets with their
+  non-default rule), so the database is not clean.
+
+The ECO stage is back at 5 ps. Face-9 is therefore not signed off, and the
+partition stays face-8. The miss stands in ``signoff/pending`` as the current
+flow's figure. A hold cell on the SI pins whose hold is under about 15 ps in
+the flow's view, without the margin on every other pin, is the next step;
+it was not tried.
+
+What the link margin buys at the top was measured on top-13's database
+after the tree and the shift hold stage (upright datapath, placement
+parasitics, both corners), with each partition's views in turn:
+
+=========================== ================= =================
+figure                      face-8's views    face-9's views
+=========================== ================= =================
+link receive pins timed     1,548             1,548
+pins short of hold          960               0
+worst hold slack            -27.5 ps          +17.5 ps
+=========================== ================= =================
+
+=================================== ========== ========================
+figure                              face-8     face-9 (first ECO)
+=================================== ========== ========================
+hold buffers added at the tree      2,663      3,782
+hold buffers added at global route  207        219
+hold cells in the final database    2,870      4,001
+placed cells (without taps)         22,411     23,544
+utilization                         52.70%     53.18%
+setup slack, SS (ps), sign-off      +146.2     +150.6
+hold slack, FF (ps), sign-off       +5.6       -2.6 (one SI pin)
+=================================== ========== ========================
