@@ -19,6 +19,7 @@ face-5   placement repair   +220.6     0         -1.2      0         none   8,83
 face-6   routed, GDS        +179.0     0         +6.9      0         0      9,263      24,187
 face-7   routed, GDS        +145.2     0         +5.5      0         0      9,343      25,130
 face-8   routed, GDS        +146.2     0         +5.6      0         0      9,143      22,411
+face-9   routed, GDS        +150.6     0         -2.6      0         0      9,226      23,544
 top-1    placement repair   -7.4       -61.7     -5.5      not run   none   not run    not run
 top-2    placement repair   +32.5      0         +3.6      not run   none   114,711    42,768
 top-3    placement repair   +0.2       0         -5.0      0         none   114,849    43,597
@@ -32,6 +33,7 @@ top-10   hold stage         -15.3      -622.0    +10.0     0         none   117,
 top-11   hold stage         -2.1       -2.1      +7.6      0         none   117,428    71,870
 top-12   hold stage         -0.6       -1.2      -17.4     0         none   116,392    63,490
 top-13   placement repair   -575.8     -208,177  not run   not run   none   not read   not read
+top-13b  shift hold stage   +1.3       0         -39.0     328       none   119,416    not read
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -63,6 +65,12 @@ top-13   placement repair   -575.8     -208,177  not run   not run   none   not 
   50dd8a4 but for source-line attributes, the outline grown
   for 53% (52.70% final), spine pins clear of the top's M5 straps and a 30 ps
   hold budget on the spine inputs. Whole sign-off run passes. See
+  ``face_rebuild.rst``.
+
+- face-9: face-8's netlist with the link inputs repaired for hold 40 ps
+  before the mean (c8c6d5c's ``flow.sdc``, ECO at 5 ps). Its whole sign-off
+  run misses hold by 2.6 ps on one SI pin, and the record check on the new
+  cell area. Two ECO changes to close it failed and were undone. See
   ``face_rebuild.rst``.
 
 - top-1: RTL at b96c268 with the face-5 views (144.72 x 125.28 um), die
@@ -132,6 +140,14 @@ top-13   placement repair   -575.8     -208,177  not run   not run   none   not 
   face-8's views and the new grid (die 463.104 x 313.200 um, 54 bumps).
   Stopped in placement repair at -575.8 ps: the placer spread the grid
   port's write buffer over most of the spine. See ``top_flow_rework.rst``.
+- top-13b: top-13's scan database again, with the write buffer placed as an
+  upright datapath (f8eff86), the SLVT tree and the 100 um trunk (9c1fc61),
+  on face-9's views. Slack is after the tree's repair; hold is before the
+  hold stages. The overflow is a trial global route's
+  (``congestion_trial.tcl``); the stage's own global route did not end its
+  extra iterations and was stopped. Two region tries, a row-by-row datapath
+  and a wider datapath came before and after it. See
+  ``top13_placement.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

@@ -132,6 +132,11 @@ Not done
 
 - No top-13 database has passed global routing, so nothing is routed,
   extracted or signed off on face-8's or face-9's views.
+- Two more trial global routes of the upright datapath took the clock
+  nets' non-default rule off first (``TRIAL_NO_NDR``): off the 32 entry
+  clock nets of the write buffer, 347 overflow; off all 176 clock nets that
+  have it, 641. The rule is not what fills the west end (328 with it), and
+  the router's own spread between runs is of that order.
 - The next step is horizontal capacity at the west end: a taller spine (the
-  architecture sized it at about 60 um for the buses alone), entry clocks
-  without the non-default rule below their gates, or both. None was tried.
+  architecture sized it at about 60 um for the buses alone), which moves the
+  partition rows, the bumps and the grid. It was not tried.
