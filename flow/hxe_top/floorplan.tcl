@@ -21,7 +21,9 @@ set face_height [um [$face_master getHeight]]
 set row_height 0.270
 set channel 6.0                    ;# between columns
 set edge [expr {4 * $row_height}]  ;# link pins to the partition's edge
-set spine_rows 224                 ;# 60.48 um for about 1,100 bus wires on M4 and M6
+# 224 rows (60.48 um) for about 1,100 bus wires on M4 and M6. TOP_SPINE_ROWS overrides it for a trial of
+# a taller spine, which the write buffer's wiring at the west end may need (runs/top13_placement.rst).
+set spine_rows [expr {[info exists ::env(TOP_SPINE_ROWS)] ? $::env(TOP_SPINE_ROWS) : 224}]
 set spine_height [expr {$spine_rows * $row_height}]
 set core_gap 1.08                  ;# spine rows stop short of the partitions' pins
 
