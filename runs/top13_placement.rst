@@ -137,6 +137,29 @@ Not done
   clock nets of the write buffer, 347 overflow; off all 176 clock nets that
   have it, 641. The rule is not what fills the west end (328 with it), and
   the router's own spread between runs is of that order.
-- The next step is horizontal capacity at the west end: a taller spine (the
-  architecture sized it at about 60 um for the buses alone), which moves the
-  partition rows, the bumps and the grid. It was not tried.
+
+Top-14: a taller spine (trial)
+------------------------------
+
+Top-14 is top-13's synthesis on face-9's views with the spine at 288 rows
+(77.76 um) in place of 224 (60.48 um), given by ``TOP_SPINE_ROWS=288`` at
+85e48ad: die 463.104 x 330.480 um. The datapath takes 17 bands of 16 bits,
+7.61 um apart, over the same x 26 to 148 um. From the stages' logs and the
+trial route:
+
+=================================================== ============ ============
+figure                                              top-13b      top-14
+=================================================== ============ ============
+placement repair, setup (ideal clocks)              +23.1 ps     +20.9 ps
+endpoints repaired in placement                     4            3
+register-tree delay stages, register mean at SS     7, 589.5 ps  8, 588.0 ps
+setup after the tree's repair (func, SS)            +1.3 ps      +0.8 ps
+SI hold cells (shift hold stage)                    341          154
+trial global route after the shift hold stage       328          0
+M4 and M6 use in that route                         38.1, 32.9%  30.6, 20.4%
+=================================================== ============ ============
+
+The taller spine clears the overflow. It is not yet the flow's default: the
+bump file, the grid's IR figures and the floorplan note follow the die, and
+they were not redone. Top-14 stops at ``4_2_shift_hold.odb``; its global
+route, hold stages and routing were not run.
