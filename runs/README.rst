@@ -34,7 +34,7 @@ top-11   hold stage         -2.1       -2.1      +7.6      0         none   117,
 top-12   hold stage         -0.6       -1.2      -17.4     0         none   116,392    63,490
 top-13   placement repair   -575.8     -208,177  not run   not run   none   not read   not read
 top-13b  shift hold stage   +1.3       0         -39.0     328       none   119,416    not read
-top-14   shift hold stage   +0.8       0         -37.9     0         none   119,488    not read
+top-14   global route       +10.4      0         -23.9     0         none   119,501    not read
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -150,8 +150,8 @@ top-14   shift hold stage   +0.8       0         -37.9     0         none   119,
   and a wider datapath came before and after it. See
   ``top13_placement.rst``.
 - top-14: top-13b with the spine at 288 rows (die 463.104 x 330.480 um,
-  ``TOP_SPINE_ROWS=288``), to the shift hold stage; a trial global route has
-  no overflow. See ``top13_placement.rst``.
+  ``TOP_SPINE_ROWS=288``), through the global route stage with no overflow;
+  hold is before the hold stage. See ``top13_placement.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

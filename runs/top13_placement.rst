@@ -159,7 +159,17 @@ trial global route after the shift hold stage       328          0
 M4 and M6 use in that route                         38.1, 32.9%  30.6, 20.4%
 =================================================== ============ ============
 
-The taller spine clears the overflow. It is not yet the flow's default: the
-bump file, the grid's IR figures and the floorplan note follow the die, and
-they were not redone. Top-14 stops at ``4_2_shift_hold.odb``; its global
-route, hold stages and routing were not run.
+The taller spine clears the overflow. Top-14's own global route stage then
+ran in about 3 minutes with no overflow (42 s of routing), from the stage's
+log::
+
+    Total          7346183       1436756           19.56%             0 /  0 /  0
+    GLOBAL ROUTE func setup 10.4 ps, hold -23.9 ps
+    SHIFT
+    worst slack min -3.6
+
+Setup at global route, before the stage's repair, read -80.0 ps; top-12 ended
+the same stage at -20.3 ps. Hold is before the hold stage. It is not yet the
+flow's default: the bump file, the grid's IR figures and the floorplan note
+follow the die, and they were not redone. Top-14 stops at
+``5_global_route.odb``; its hold stage and routing were not run.
