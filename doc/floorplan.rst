@@ -229,8 +229,8 @@ spine that holds all of the top's own logic: the grid port, the sequencer, the
 dispatch and merge buses, the corner queues and the APB registers. The
 floorplan script (``flow/hxe_top/floorplan.tcl``) reads the partition's outline
 from its abstract view, so the die follows the partition. Figures below are for
-the partition outline of runs face-5 and face-6 (144.72 x 125.28 um) and name
-the top's run that gave them.
+the partition outline of runs face-8 and face-9 (147.744 x 125.28 um) and the
+top's run top-14, which read them from the floorplan database.
 
 Outline
 ~~~~~~~
@@ -249,39 +249,46 @@ to the spine.
 =============================== ========== ==========================================
 quantity                        value      reason
 =============================== ========== ==========================================
-channel between columns         6 um       nothing crosses between columns, since
-                                           each partition has pins on its north and
-                                           south edges only (at most 12 um allowed)
-edge band                       2.97 um    one clear row, eight rows of link port
-                                           buffers, two clear rows
-spine                           60.48 um   224 rows, for the bus wires below
+channel between columns         8.832 um   columns stand a whole number of spine
+                                           strap pitches (5.4 um) apart; nothing
+                                           crosses between columns, since each
+                                           partition has pins on its north and south
+                                           edges only (at most 12 um allowed)
+edge band                       1.08 um    four rows' height between each link pin
+                                (1.104 um  and its partition's edge; no cells (the
+                                east and   link ports have no top buffers)
+                                west)
+spine                           77.76 um   288 rows, for the bus wires and the grid
+                                           port's write buffer below
 spine rows, clear of partitions 1.08 um    four rows above and below
-die                             452.14 x   run top-3
-                                316.98 um
+die                             463.104 x  run top-14
+                                330.480 um
 =============================== ========== ==========================================
 
 The spine carries four buses along its length: dispatch (a 256-bit data slot,
 a copy slot and their tags), merge (256 bits and a tag), and the fold and
 unfold corner buses (256 bits and control each), about 1,100 horizontal wires
-in all. We route them on half of the M4 tracks (0.048 um pitch, 20.8 a um) and
-half of the M6 tracks (0.064 um, 15.6 a um), which is 18.2 wires a um and
-60.4 um of height, so the spine is 224 rows (60.48 um). The other halves are
-left for the vertical connections to the partitions, the supply straps on M6
-and the local wiring.
+in all. On half of the M4 tracks (0.048 um pitch, 20.8 a um) and half of the
+M6 tracks (0.064 um, 15.6 a um), which is 18.2 wires a um, they need 60.4 um
+of height, and the spine was 224 rows (60.48 um) up to top-13. At its west end
+the grid port's write buffer (4,320 registers) shares that height with the
+buses, and top-13's global route kept 328 overflow there in every placement
+tried; with 288 rows top-14's had none (runs/top13_placement.rst). The other
+halves of the tracks are left for the vertical connections to the partitions,
+the supply straps on M6 and the local wiring.
 
 The first estimate of 480 x 305 um assumed a 150 x 120 um partition. The
-partition came out narrower and taller, and the edge bands were added for the
-link port buffers.
+partition came out narrower and taller.
 
 ============ ====== === =========== ======================
 instance     column row orientation lower left (um)
 ============ ====== === =========== ======================
-u_face_xp    x      N   R0          (2.976, 188.730)
-u_face_xn    x      S   MX          (2.976, 2.970)
-u_face_yp    y      N   R0          (153.696, 188.730)
-u_face_yn    y      S   MX          (153.696, 2.970)
-u_face_zp    z      N   R0          (304.416, 188.730)
-u_face_zn    z      S   MX          (304.416, 2.970)
+u_face_xp    x      N   R0          (1.104, 204.120)
+u_face_xn    x      S   MX          (1.104, 1.080)
+u_face_yp    y      N   R0          (157.680, 204.120)
+u_face_yn    y      S   MX          (157.680, 1.080)
+u_face_zp    z      N   R0          (314.304, 204.120)
+u_face_zn    z      S   MX          (314.304, 1.080)
 ============ ====== === =========== ======================
 
 The script finds each partition by its instance name and places it on the
@@ -291,7 +298,7 @@ Rows and taps
 ~~~~~~~~~~~~~
 
 The core takes the whole die, so that it holds the partitions. Rows are kept
-only in the spine and in the two edge strips. Taps (``TAPCELL_ASAP7_75t_L``)
+only in the spine. Taps (``TAPCELL_ASAP7_75t_L``)
 stand every 25 um in each row, with one at each row end. The rows already
 stand clear of the partitions, so no tap halo is needed.
 

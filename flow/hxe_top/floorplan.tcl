@@ -21,9 +21,10 @@ set face_height [um [$face_master getHeight]]
 set row_height 0.270
 set channel 6.0                    ;# between columns
 set edge [expr {4 * $row_height}]  ;# link pins to the partition's edge
-# 224 rows (60.48 um) for about 1,100 bus wires on M4 and M6. TOP_SPINE_ROWS overrides it for a trial of
-# a taller spine, which the write buffer's wiring at the west end may need (runs/top13_placement.rst).
-set spine_rows [expr {[info exists ::env(TOP_SPINE_ROWS)] ? $::env(TOP_SPINE_ROWS) : 224}]
+# 288 rows (77.76 um). 224 rows (60.48 um) held the spine's bus wires on M4 and M6, but with the grid
+# port's write buffer at the west end its global route kept 328 overflow, and 288 rows took it to none
+# (top-14, runs/top13_placement.rst). TOP_SPINE_ROWS overrides it for a trial.
+set spine_rows [expr {[info exists ::env(TOP_SPINE_ROWS)] ? $::env(TOP_SPINE_ROWS) : 288}]
 set spine_height [expr {$spine_rows * $row_height}]
 set core_gap 1.08                  ;# spine rows stop short of the partitions' pins
 
