@@ -17,7 +17,8 @@ from the die's lower left corner. The bump in column ``i`` and row ``j`` is at
 where it is odd, so the nearest bumps of the same net are diagonal
 neighbours, 71 um away. A bump lands on a 16 um square, and the array covers
 every column and row whose landing fits inside the die. On the
-448.85 x 313.20 um die of the present floorplan (face-7's outline) that is:
+463.104 x 330.480 um die of the present floorplan (face-8's outline and a
+spine of 288 rows, run top-14) that is:
 
 ======= ========================== ===========
 axis    bump centres (um)          count
@@ -26,7 +27,7 @@ x       25, 75, 125, ... 425       9 columns
 y       25, 75, 125, ... 275       6 rows
 ======= ========================== ===========
 
-which is 54 bumps, 27 of each net. The east 16 um and the north 30 um of the
+which is 54 bumps, 27 of each net. The east 30 um and the north 47 um of the
 die have no bump above them, and the straps there are fed from the last
 column and row. The partitions of the north row have two bump rows over them
 and those of the south row three (the third on their spine edge), so the
@@ -299,13 +300,37 @@ difference. Scaled by that ratio, sign-off's top figure on the new grid
 should be near 0.75%, under half of its 1.6% limit. This is an estimate
 until sign-off runs on a database built with this grid.
 
+On the present floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top-14 is the first top built with this grid by the flow itself, on the
+taller spine (288 rows, die 463.104 x 330.480 um) and its own bump file. The
+whole check (``make check-ir``) ran on its global-route database, with
+face-8's final database as the partition and the commit that follows
+cac9a56 (``build/checks_top14``). At 1.25 times P_peak:
+
+===== ============== ================= ==================
+rail  top            partition         sum (limit 3%)
+===== ============== ================= ==================
+VDD   8.11 mV, 1.16% 2.48 mV, 0.35%    10.59 mV, 1.51%
+VSS   7.05 mV, 1.01% 2.41 mV, 0.34%    9.46 mV, 1.35%
+===== ============== ================= ==================
+
+The worst top points are ``u_face_xn``'s pins (VDD, split 0.41 mV at the
+landing, 2.43 along M9, 0.30 in V8, 1.33 along M8, 0.47 in V7 and 3.16 along
+M7) and ``u_face_yp``'s (VSS, 7.05 mV). The worst spine cell within 5.4 um of
+a partition's spine edge reads 7.08 mV (VDD) and 5.78 mV (VSS). The
+global-route database has no signal wires on the partitions' pins yet, and
+its cells are those before detailed routing, so these are the figures of
+that stage, not of a final database.
+
 Not done yet
 ------------
 
 - No top database has been built through routing with the new grid, so
   neither DRC nor sign-off has seen its V7 and V8 arrays under 2 um straps.
 - Sign-off's power and ir checks have not been run on the new grid.
-- ``signoff/hxe_top.bumps.toml`` now follows the new grid on the present
-  floorplan, so checks on top-9's final database, whose straps lie
-  elsewhere, fail on its feed points until the top is rebuilt.
+- ``signoff/hxe_top.bumps.toml`` follows the grid on the present floorplan
+  (288 spine rows), so checks on top-9's final database, whose straps lie
+  elsewhere, fail on its feed points.
 - Only the typical corner at 0.7 V was analysed.

@@ -252,7 +252,10 @@ proc read_peak {instance factor} {
     if {[$net getSigType] ne "CLOCK"} continue
     puts $handle [$net getName]
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { dict set clock_drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1 }
+      # The database escapes brackets in instance names (g_entry\[14\]); the timer's full names do not.
+      if {[$iterm isOutputSignal]} {
+        dict set clock_drivers [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] 1
+      }
     }
   }
   close $handle
@@ -339,11 +342,22 @@ if {$level eq "window"} {
   # SLAB HALVES
   # A half is the macros that share one enable net. Its duty is the share of the window in which that enable
   # is high, and the adds are the share with a result on sum_valid.
+  # A buffer that the flow put on an enable (face-8 has one) is traced back to the net that it repeats.
   set halves {}
   foreach inst $blocks {
     set enable [$inst findITerm ce_in]
     if {$enable eq "NULL" || [$enable getNet] eq "NULL"} { fail "macro [$inst getName] has no ce_in net" }
-    dict lappend halves [[$enable getNet] getName] [$inst getName]
+    set net [$enable getNet]
+    for {set hops 0} {$hops < 20} {incr hops} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set master [[$driver getInst] getMaster]
+      if {![regexp {^(BUF|HB)} [$master getName]]} break
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} { fail "buffer [[$driver getInst] getName] has no input net" }
+      set net [$input getNet]
+    }
+    dict lappend halves [$net getName] [$inst getName]
   }
   set macros [llength $blocks]
   if {[dict size $halves] != 2 || $macros != 4} {
