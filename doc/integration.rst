@@ -56,20 +56,23 @@ Liberty model, abstract or netlist is cut off.
 Outline and pins
 ----------------
 
-The outline is 450.846 x 316.98 um (142,909 um2). Signal pins are 0.3 um deep
-on the die edge. The partition is 144.288 x 125.28 um, with its link pins on
-the north edge and its spine pins on the south edge, both on M5.
+The outline is 463.104 x 330.48 um (153,047 um2), from the floorplan of run
+top-14, which is the flow's default from commit cac9a56 on. Signal pins are
+0.3 um deep on the die edge. The partition is 147.744 x 125.28 um, with its
+link pins on the north edge and its spine pins on the south edge, both on M5.
+The pin places below are read from top-14's floorplan database.
 
 ====== ======== ===================================================== ======= ===================
 edge   layer    ports                                                 pins    span (um)
 ====== ======== ===================================================== ======= ===================
-north  M5       ``link_xp_*``, ``link_yp_*``, ``link_zp_*``           1,548   x 13.31 to 136.91,
-                                                                              163.60 to 287.20,
-                                                                              313.88 to 437.48
+north  M5       ``link_xp_*``, ``link_yp_*``, ``link_zp_*``           1,548   x 13.16 to 136.76,
+                                                                              169.74 to 293.34,
+                                                                              326.36 to 449.96
 south  M5       ``link_xn_*``, ``link_yn_*``, ``link_zn_*``           1,548   as north
-west   M4, M6   ``grid_*``, ``clk`` (y 158.32), ``rst_n`` (y 158.42)  544     y 129.32 to 187.66
-east   M4, M6   ``apb_*``, ``pclk`` (y 156.82), ``presetn``,          173     y 129.42 to 187.55
-                ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+west   M4, M6   ``grid_*``, ``clk`` (y 165.04), ``rst_n`` (y 165.20)  544     y 127.45 to 203.02
+east   M4, M6   ``apb_*``, ``pclk`` (y 163.02), ``presetn``           173     y 127.60 to 202.91
+                (y 163.50), ``scan_en``, ``scan_mode``, ``scan_in``,
+                ``scan_out``
 ====== ======== ===================================================== ======= ===================
 
 - Each face's 516 link pins stand in the x span of its own column, straight
@@ -92,13 +95,14 @@ through the bumps above it, on a 50 um checkerboard whose first bump is at
 where it is odd.
 
 - 9 columns (x 25 to 425 um) and 6 rows (y 25 to 275 um), 54 bumps, 27 of
-  each net, each landing a 16 um square. The east 17.8 um and the north
-  34 um of the block have no bump.
-- Under each landing the block's supply pin is the part of two M9 straps of
-  the bump's net (1.6 um wide): 54 M9 rectangles for VDD and 54 for VSS in the
-  abstract. The chip's bump grid must land exactly on these 54 points.
+  each net, each landing a 16 um square. The east 30.1 um and the north
+  47.5 um of the block have no bump.
+- Under each landing the block's supply pin is the part of the M9 straps of
+  the bump's net (2 um wide) that the landing covers: two whole straps and
+  part of a third, listed piece by piece in ``signoff/hxe_top.bumps.toml``.
+  The chip's bump grid must land exactly on these 54 landings.
 - Inside, M9 (vertical) and M8 (horizontal) carry a VDD and a VSS strap every
-  10 um and reach the partitions' M7 pins and the spine's grid (Dovecote-HXE
+  6.25 um and reach the partitions' M7 pins and the spine's grid (Dovecote-HXE
   power grid, section Top level).
 
 Our drop analyses take the bump points as ideal sources, so the package and
