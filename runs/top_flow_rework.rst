@@ -48,9 +48,11 @@ We stopped it. Grouping within windows of 24 flops along the chain leaves
 38 mm of SI wire, and global routing then had no overflow. The shift hold
 stage still placed 8,210 cells on SI pins (10,891 in top-11), because at its
 20 ps margin a neighbour on the same leaf is also short. The margin is now
-10 ps, and the tree stage's hold repair leaves the SI pins alone, since in
-top-12 it had put 8,088 cells on them before the shift hold stage added its
-own.
+10 ps, and the tree stage's hold repair holds ``scan_en`` at 0 so as to leave
+the SI pins alone, since in top-12 it had put 8,088 cells on them before the
+shift hold stage added its own. (Correction, from top-14: the SI hold checks
+stay timed under that case analysis, and top-14's tree stage put 15,618 cells
+on SI pins; see ``top14_route.rst``.)
 
 Global route and hold
 ---------------------

@@ -1,0 +1,105 @@
+Top-14 from the hold stage on
+=============================
+
+Top-14 is top-13b with the spine at 288 rows (die 463.104 x 330.480 um), built in ``build/top14``
+on face-9's first-ECO views (``build/top13_views``, LEF equal to face-8's). Its stages up to global
+route are in ``top13_placement.rst``. This record covers the hold stage, the cells by origin, the
+IR check on its global-route database and the detailed route. Every stage ran from the make
+targets of this repository with ``TOP_BUILD=build/top14`` and the upstream databases given to make
+as old (``-o``); the hold stage on 8 threads, the detailed route on 11.
+
+Hold stage
+----------
+
+From ``build/top14/logs/5_1_hold.log`` (flow view, global-route parasitics, three corners):
+
+========================================= ==========
+figure                                    top-14
+========================================= ==========
+round 1: pins under 10 ps (both modes)    333 (19 of them in shift)
+round 2                                   25 (2 in shift)
+round 3                                   0
+hold cells placed                         358
+pins left for lack of setup               0
+setup after the stage (func, SS)          -1.8 ps (TNS -3.7 ps)
+hold after the stage (func and shift)     +10.0 ps
+========================================= ==========
+
+The setup miss of 1.8 ps is left to routing and the ECO stage; earlier tops came out 20 to 45 ps
+better after routing than at global route.
+
+Cells by origin
+---------------
+
+``CELL_ORIGIN_ODB=build/top14/5_1_hold.odb openroad -no_init -exit scripts/cell_origin.tcl``::
+
+    ORIGIN class          instances   share   area (um2)
+    ORIGIN synthesis         35814   58.5%       6087.1
+    ORIGIN port_buffer         658    1.1%         48.3
+    ORIGIN repair_buffer      4049    6.6%        471.4
+    ORIGIN clock_tree         1680    2.7%        392.3
+    ORIGIN hold_function      2260    3.7%        164.5
+    ORIGIN hold_mixed          747    1.2%         54.5
+    ORIGIN hold_si           15999   26.1%       1164.0
+    ORIGIN tie                  38    0.1%          1.7
+    ORIGIN tap                3098                 90.3
+    ORIGIN cells             61245
+    ORIGIN hold           hold_si           15618
+    ORIGIN hold_cell      hold_si             227
+    ORIGIN shift_hold     hold_si             154
+
+Of the 19,006 hold cells, 15,999 drive only scan-in pins, and 15,618 of those come from the tree
+stage's ``repair_timing -hold`` (names ``holdNNN``), not from the shift hold stage. This corrects
+what ``top_flow_rework.rst`` and ``top13_placement.rst`` said: the tree stage holds ``scan_en`` at 0
+by case analysis while it repairs hold, on the reasoning that the SI pins are then left to the
+shift hold stage, but the SI hold checks of ``SDFHx1`` stay timed under that case analysis. A
+probe on ``build/top14/4_1_cts_tree.odb`` (func.sdc, ``scan_en`` held at 0, placement parasitics,
+FF) still reports ``u_dispatch.tap_data[0][754]/SI`` at -67.2 ps of hold. The counts of "SI hold
+cells (shift hold stage)" in the earlier records (341 for top-13b, 154 for top-14) are only that
+stage's; they are right as labelled, but the total on SI pins was never small. ``4_cts.odb`` holds
+18,498 cells named ``holdNNN`` although the stage's log says "Inserted 164 hold buffers"; the
+count was taken from the database.
+
+The tree stage's hold repair found 9,713 endpoints under its 20 ps margin, at worst -86.5 ps on
+an SI pin. Scan hops that short come from chain neighbours on different clock branches, whose
+uncommon insertion carries the 5% derate. Excluding the SI pins from that repair
+(``set_false_path -hold`` for the step) would leave them to the shift hold stage at 10 ps, but
+would not remove the cause; the chain order against the tree is the next step, and was not tried.
+
+IR at 1.25 times peak
+---------------------
+
+``make check-ir`` with ``CHECK_TOP_ODB=build/top14/5_global_route.odb`` and face-8's final
+database, at commit e379cc3 (``build/checks_top14/ir.log``)::
+
+    top       VDD   8.11 mV  1.16% worst at (75.4640, 63.7200) u_face_xn, pass u_face_xn+u_face_xp streaming
+    partition VDD   2.48 mV  0.35% worst at (74.3040, 122.8500) clkbuf_4_13__f_clk_regs, solved with u_face_xp's activity
+    sum       VDD  10.59 mV  1.51% limit 3.0% (21.0 mV)
+    top       VSS   7.05 mV  1.01% worst at (232.0400, 266.7600) u_face_yp, pass u_face_yn+u_face_yp streaming
+    partition VSS   2.41 mV  0.34% worst at (52.5960, 4.3200) clkbuf_leaf_150_compute_clk_regs, solved with u_face_xn's activity
+    sum       VSS   9.46 mV  1.35% limit 3.0% (21.0 mV)
+    PASS static IR drop of both rails through hxe_top and hxe_face
+
+Two faults of the check came up first and were fixed in e379cc3: face-8 has a buffer on one slab
+half's macro enable, which the check read as a third half, and top-14's tag queue has clock gates
+named with brackets, which the database escapes and the timer does not, so 72 gated clock
+drivers were reported as having no activity.
+
+Detailed route
+--------------
+
+``route.tcl`` on 11 threads from ``5_1_hold.odb``, the router's own iterations. Counts after each
+pass, from ``build/top14/logs/6_route.log``:
+
+====== ============ ==============
+pass   violations   minutes (about)
+====== ============ ==============
+0      20,435       44
+1      3,241        55
+====== ============ ==============
+
+Top-9's first pass left 29,941. After the second pass, ``scripts/drc_summary.py`` on the pass
+report (``6_route_drc.rpt-1.rpt``) places 2,063 of the 3,241 in the spine's west third, 858 in
+its middle and 320 in its east; by type, 855 M2 end-of-line keep-out, 533 M3 spacing, 282 M2 and
+202 M3 rechecks, 203 M4 and 144 M3 end-of-line keep-out, 187 M2 end-of-line spacing, 165 V4 and 74
+V3 cut spacing, 120 M2 and 73 M4 shorts; 689 have a supply net among their sources.
