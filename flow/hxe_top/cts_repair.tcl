@@ -36,9 +36,13 @@ set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 # The SI pins are left to the shift hold stage, which places their cells beside them at its own margin: with
 # scan_en free here as well, top-12 put 8,088 cells on SI pins in this step and 8,210 more in that stage.
-set_case_analysis 0 [get_ports scan_en]
+# Holding scan_en at 0 does not do it, since SDFHx1's SI hold checks stay timed under that case analysis
+# (top-14's step still put 15,618 cells on SI pins), so the step takes them out by a false path of its own,
+# which it removes again before anything else is timed.
+set si_pins [get_pins -hierarchical */SI]
+set_false_path -hold -to $si_pins
 repair_timing -hold -hold_margin 20 -max_buffer_percent 20
-unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -to $si_pins
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -85,7 +85,20 @@ proc stitch_top_chains {first last} {
 # own branch. Leaves follow their first flop in the window, and flops keep the chain's order within a leaf.
 # Regrouped over the whole chain instead, a gated leaf's flops were spread along the band and the SI wires
 # grew from 22 mm to 195 mm, which overflowed global routing (top-12).
-proc restitch_by_branch {first last {window 24}} {
+# The grid port's write buffer is the exception. Its datapath stands each bit's 16 entries in one column,
+# and each entry has a clock gate of its own, so a chain ordered by x walks a column from entry to entry
+# and every hop changes gated clock: in a window of 24 a leaf holds one or two flops, and top-14's tree
+# stage put about 14,000 hold cells on SI pins over the datapath. A run of write buffer flops along the
+# chain is therefore taken in windows of up to 256 (one band of 16 entries by 16 bits), leaf by leaf in
+# order of y, each leaf's flops by x and every other leaf from the east, meant to snake along an entry's
+# row. It did little in top-15: other flops in the gaps between the columns cut the runs of write buffer
+# flops along a chain to about 27, and 3,836 of their 4,320 SI pins still came from another leaf
+# (4,025 in top-14). Taking all of a chain's write buffer flops as one block is the next step.
+proc buffer_flop {inst} {
+  return [string match {u_grid_port.g_buffer*entry_value*} [$inst getName]]
+}
+
+proc restitch_by_branch {first last {window 24} {buffer_window 256}} {
   set block [ord::get_db_block]
   set crossings 0
   for {set index $first} {$index <= $last} {incr index} {
@@ -112,14 +125,46 @@ proc restitch_by_branch {first last {window 24}} {
     set flops [lrange $flops 0 end-1]
     set leaf_count [dict create]
     set ordered {}
-    for {set first_flop 0} {$first_flop < [llength $flops]} {incr first_flop $window} {
+    # Windows: a run of write buffer flops closes at buffer_window flops, any other run at window, and a
+    # window also closes where the chain passes from one kind to the other.
+    set windows {}
+    set current {}
+    set current_kind ""
+    foreach inst $flops {
+      set kind [buffer_flop $inst]
+      set limit [expr {$current_kind eq "1" ? $buffer_window : $window}]
+      if {[llength $current] && ($kind ne $current_kind || [llength $current] >= $limit)} {
+        lappend windows [list $current_kind $current]
+        set current {}
+      }
+      set current_kind $kind
+      lappend current $inst
+    }
+    if {[llength $current]} { lappend windows [list $current_kind $current] }
+    foreach entry $windows {
+      lassign $entry kind members_of_window
       set leaves [dict create]
-      foreach inst [lrange $flops $first_flop [expr {$first_flop + $window - 1}]] {
+      foreach inst $members_of_window {
         set leaf [[[$inst findITerm CLK] getNet] getName]
         dict lappend leaves $leaf $inst
         dict set leaf_count $leaf 1
       }
-      dict for {leaf members} $leaves { lappend ordered {*}$members }
+      if {!$kind} {
+        dict for {leaf members} $leaves { lappend ordered {*}$members }
+        continue
+      }
+      set groups {}
+      dict for {leaf members} $leaves {
+        set ys [lmap inst $members {lindex [$inst getLocation] 1}]
+        lappend groups [list [tcl::mathfunc::min {*}$ys] $members]
+      }
+      set east 0
+      foreach group [lsort -integer -index 0 $groups] {
+        set placed [lmap inst [lindex $group 1] {list [lindex [$inst getLocation] 0] $inst}]
+        set placed [lsort -integer [expr {$east ? "-decreasing" : "-increasing"}] -index 0 $placed]
+        foreach item $placed { lappend ordered [lindex $item 1] }
+        set east [expr {!$east}]
+      }
     }
     lappend ordered $last_flop
     foreach inst $ordered { [$inst findITerm SI] disconnect }
