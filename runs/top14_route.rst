@@ -103,3 +103,33 @@ report (``6_route_drc.rpt-1.rpt``) places 2,063 of the 3,241 in the spine's west
 its middle and 320 in its east; by type, 855 M2 end-of-line keep-out, 533 M3 spacing, 282 M2 and
 202 M3 rechecks, 203 M4 and 144 M3 end-of-line keep-out, 187 M2 end-of-line spacing, 165 V4 and 74
 V3 cut spacing, 120 M2 and 73 M4 shorts; 689 have a supply net among their sources.
+
+Top-15: the tree stage without SI hold cells
+--------------------------------------------
+
+Top-15 is top-14's placement (its databases up to ``3_2_place.odb`` copied into ``build/top15``)
+run from the tree stage with e090821: the tree stage's hold repair takes the SI pins out by a false
+path for that step, and the chain restitch takes write buffer flops in windows of up to 256. It ran
+on 4 threads at low priority beside top-14's route, through the hold stage; it has not been routed.
+
+=================================================== ============== ==============
+figure (flow view)                                  top-14         top-15
+=================================================== ============== ==============
+SI pins driven from another clock leaf              6,399          6,136
+of them on write buffer flops                       4,025 of 4,320 3,836 of 4,320
+tree stage: endpoints under its 20 ps hold margin   9,713          1,185
+shift hold stage: cells on SI pins                  154            6,760
+global route: overflow, usage                       0, 19.56%      0, 19.36%
+global route: setup after repair, hold (func)       +10.4, -23.9   +11.2, -59.0
+hold stage: cells placed                            358            2,902
+after the hold stage: setup (func, SS), hold        -1.8, +10.0    -6.3, +10.0
+cells (without taps), after the hold stage          61,245         53,483
+hold cells on SI pins only: count, area (um2)       15,999, 1,164  8,801, 545
+=================================================== ============== ==============
+
+Leaving the SI pins to the stages that place one cell beside each short pin, sized by its need at
+10 ps, took 7,198 hold cells and 619 um2 out of the spine, most of them over the write buffer. The
+window of 256 changed little, because other flops stand in the gaps between the datapath's columns
+and cut the runs of write buffer flops along a chain to about 27 (at most 54). Setup after the hold
+stage is 4.5 ps worse than top-14's. Whether the route is easier is judged by routing top-15,
+which is the next step.
