@@ -91,14 +91,26 @@ Detailed route
 ``route.tcl`` on 11 threads from ``5_1_hold.odb``, the router's own iterations. Counts after each
 pass, from ``build/top14/logs/6_route.log``:
 
-====== ============ ==============
-pass   violations   minutes (about)
-====== ============ ==============
-0      20,435       44
-1      3,241        55
-====== ============ ==============
+====== ============
+pass   violations
+====== ============
+0      20,435
+1      3,241
+2      2,009
+3      92
+4      11
+5      5
+6      4
+7      4
+8      18
+9      0
+====== ============
 
-Top-9's first pass left 29,941. After the second pass, ``scripts/drc_summary.py`` on the pass
+The route ended with no violation after ten passes, in 3 h 16 min of detailed routing (27 h of
+CPU), the first two passes taking 44 and 53 minutes; 602,713 vias. Top-9's first pass left 29,941,
+and top-9 and top-11, stopped after three passes, kept 4,088 and 1,932. The last four violations,
+held for three passes, were M3 and M4 spacing to the supply nets at x 34 um (the write buffer) and
+x 255 um. After the second pass, ``scripts/drc_summary.py`` on the pass
 report (``6_route_drc.rpt-1.rpt``) places 2,063 of the 3,241 in the spine's west third, 858 in
 its middle and 320 in its east; by type, 855 M2 end-of-line keep-out, 533 M3 spacing, 282 M2 and
 202 M3 rechecks, 203 M4 and 144 M3 end-of-line keep-out, 187 M2 end-of-line spacing, 165 V4 and 74
