@@ -119,8 +119,9 @@ top-report: $(TOP_BUILD)/3_2_place.odb $(TOP_FLOW)/report.tcl $(TOP_FLOW)/conges
 # DETAILED ROUTE AND FILL
 top-route: $(TOP_BUILD)/6_route.odb
 
-# Detailed routing takes 12 threads: on 4, its first pass over the top took 6.6 minutes a tenth (top-8).
-TOP_ROUTE_THREADS := 13
+# Detailed routing takes 11 threads, which leaves 4 for a partition run beside it: on 4, its first pass over
+# the top took 6.6 minutes a tenth (top-8).
+TOP_ROUTE_THREADS := 11
 
 $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_1_hold.odb $(call stamps,$(TOP_FLOW)/route.tcl)
 	$(TOP_ENV) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/logs/6_route.log 2>&1 \
