@@ -151,7 +151,16 @@ top-14   global route       +10.4      0         -23.9     0         none   119,
   ``top13_placement.rst``.
 - top-14: top-13b with the spine at 288 rows (die 463.104 x 330.480 um,
   ``TOP_SPINE_ROWS=288``), through the global route stage with no overflow;
-  hold is before the hold stage. See ``top13_placement.rst``.
+  hold is before the hold stage. See ``top13_placement.rst``. Continued from
+  the hold stage at cac9a56 (the flow's default die from then on): detailed
+  route with no violation after ten passes; cells by origin after the hold
+  stage. See ``top14_route.rst``.
+- top-14n: top-14's routed database passed unchanged through the ECO stage
+  (``TOP_ECO_REPAIR=0``) to final views and GDS, for sign-off groups to run
+  beside top-14's own ECO.
+- top-15: top-14's placement run from the tree stage at e090821 (SI pins
+  kept out of the tree stage's hold repair, write buffer chains regrouped),
+  through the hold stage, on 4 threads. See ``top14_route.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

@@ -111,6 +111,31 @@ flow's figure. A hold cell on the SI pins whose hold is under about 15 ps in
 the flow's view, without the margin on every other pin, is the next step;
 it was not tried.
 
+Face-9's ECO in rounds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The miss came from the ECO stage itself. Loaded with sign-off's own database and parasitics of that
+run, the flow's view (``flow.sdc``, both corners) reads the same -2.61 ps on the same hop, and so
+does the flow's own extraction of that database: the flow and sign-off agree. The ECO had judged
+the routed database before its repair (8.2 ps), and the repair's reroute of 511 nets then moved
+the hop, which nothing checked again. The stage now works in rounds (bac2cbe): repair, route the
+changed nets, write the database, extract it in a session of its own, and check again, up to three
+rounds. A first version extracted inside the ECO session, and the database it wrote had lost every
+patch of the router (36,245 ``RECT`` patches in the DEF, none after), which sign-off's LVS check
+caught as three M2 pieces missing from the GDS; that run was stopped and redone. From
+``build/face9/logs/9_eco.log`` of the redone run, on 4 threads:
+
+======= ================================================== ==================
+round   flow view before the round                         nets routed again
+======= ================================================== ==================
+1       setup +151.0 ps, hold +8.2 ps, 5 slew violations   511
+2       setup +150.6 ps, hold -2.6 ps                      451
+end     setup +150.7 ps, hold +8.1 ps, no violation
+======= ================================================== ==================
+
+Each round's detailed route took about 35 minutes beside the top's route. The GDS and views were
+made again from the result (``build/face9/final``, ``build/face9/views``).
+
 What the link margin buys at the top was measured on top-13's database
 after the tree and the shift hold stage (upright datapath, placement
 parasitics, both corners), with each partition's views in turn:
