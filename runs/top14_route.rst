@@ -145,3 +145,31 @@ window of 256 changed little, because other flops stand in the gaps between the 
 and cut the runs of write buffer flops along a chain to about 27 (at most 54). Setup after the hold
 stage is 4.5 ps worse than top-14's. Whether the route is easier is judged by routing top-15,
 which is the next step.
+
+Sign-off groups on the routed database (top-14n)
+------------------------------------------------
+
+Top-14's ECO stage read setup +8.4 ps, hold -3.9 ps and 98 slew violations in the flow's view of the
+extracted route, and began a round with 63 hold cells and 732 nets to route again; it had not
+finished when these records were written. To judge the route itself, a copy of the routed database
+(``build/top14n``) went through the ECO stage with ``TOP_ECO_REPAIR=0`` to final views and a GDS
+(with face-9's final GDS), and ``signoff run signoff/hxe_top.toml -D build=build/top14n -D
+face=build/face9 --only timing,layout,lvs -j 4`` ran on it. Items that had ended by then::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  lvs          7 of 8 items passed
+            fail pending/shorts: nothing fails under the pending row hxe_top:lvs:shorts: remove the row
+    PASS  corners      11 of 11 items passed
+    PASS  ir           2 of 2 items passed
+
+Sign-off's own IR check passes on the new grid for the first time, and LVS traces no short (the
+row was removed). Its timing reports, read before the slack and electrical checks gave their
+verdicts: setup met at every corner (worst +10.2 ps at SS, func), hold -3.9 ps at FF on five scan
+hops in both modes (tag queue entries into merge taps and one write buffer hop), and 98 pins over
+the 320 ps slew limit at SS (worst 444.1 ps at ``place6497/A``), none at TT or FF. These are what
+the ECO stage repairs. The routing, slack, electrical, clocks and other timing checks, and drc, had
+not ended at the stop.
