@@ -20,6 +20,7 @@ face-6   routed, GDS        +179.0     0         +6.9      0         0      9,26
 face-7   routed, GDS        +145.2     0         +5.5      0         0      9,343      25,130
 face-8   routed, GDS        +146.2     0         +5.6      0         0      9,143      22,411
 face-9   routed, GDS        +150.6     0         -2.6      0         0      9,226      23,544
+face-9b  routed, GDS        +150.7     0         +8.1      0         0      9,226      not read
 top-1    placement repair   -7.4       -61.7     -5.5      not run   none   not run    not run
 top-2    placement repair   +32.5      0         +3.6      not run   none   114,711    42,768
 top-3    placement repair   +0.2       0         -5.0      0         none   114,849    43,597
@@ -73,6 +74,11 @@ top-14   global route       +10.4      0         -23.9     0         none   119,
   run misses hold by 2.6 ps on one SI pin, and the record check on the new
   cell area. Two ECO changes to close it failed and were undone. See
   ``face_rebuild.rst``.
+- face-9b: face-9's routed database through the ECO stage in rounds
+  (bac2cbe), two rounds. Its whole sign-off run with ``--record`` (figures in
+  ``signoff.csv``) passed 27 checks and failed only on the two pending rows
+  that face-9's misses had left (nothing failed under them; removed since).
+  WNS and hold are sign-off's figures; area is the die's.
 
 - top-1: RTL at b96c268 with the face-5 views (144.72 x 125.28 um), die
   452.14 x 316.98 um, every port buffer moved to its pin. Setup failed on the

@@ -4,18 +4,18 @@ hxe_face,bench_fold_cycles,2700
 hxe_face,bench_peak_end_ns,1521
 hxe_face,bench_peak_start_ns,442
 hxe_face,bench_unfold_cycles,1600
-hxe_face,cell_area_um2,3413.48
+hxe_face,cell_area_um2,3496.15
 hxe_face,core_area_um2,17348.6
 hxe_face,die_area_um2,18509.4
 hxe_face,excepted_endpoints,0
 hxe_face,exceptions,2
-hxe_face,hold_slack_ns,0.005607
+hxe_face,hold_slack_ns,0.00812
 hxe_face,period_ns,1
-hxe_face,power_mw,23.0059
-hxe_face,setup_slack_ns,0.146195
+hxe_face,power_mw,23.1756
+hxe_face,setup_slack_ns,0.150697
 hxe_face,synth_cells,17642
 hxe_face,timed_endpoints,20920
-hxe_face,wire_length_um,199416
+hxe_face,wire_length_um,202444
 hxe_top,bench_exchange_cycles,4300
 hxe_top,bench_fold_cycles,2700
 hxe_top,bench_peak_end_ns,1521
