@@ -94,9 +94,61 @@ puts "parasitics on every loaded net"
 
 # CONSTRAINTS
 # The port budgets in the SDC are measured from the propagated tree, so the parasitics go in first.
+# They count from the register nearest the mean clock arrival of the level (at_mean_arrival of sign-off's
+# sdc.tcl). At the top's own sign-off the partitions are macros, so that mean is over the top's registers
+# only; flat, at_mean_arrival would also count the partitions' registers, whose insertion is longer, and
+# move every port budget by the difference (21.4 ps at SS on top-14n, where the flat and the hierarchical
+# paths from grid_wr_ready had the same data delay). A copy of the mode's SDC therefore takes the
+# reference from flat_top_reference, which ranks the registers as at_mean_arrival does but leaves out
+# those inside the partitions. It uses the helper's own latency procedures, sourced by the SDC.
+proc flat_top_reference {clock} {
+  global faces flat_reference
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $clock]} { fail "no register is clocked by $clock" }
+  set own {}
+  set inside 0
+  dict for {pin corners} [dict get $all $clock] {
+    set name [sta::get_full_name $pin]
+    if {[lsearch -exact $faces [lindex [split $name /] 0]] >= 0 && [llength [split $name /]] > 2} {
+      incr inside
+      continue
+    }
+    dict set own $pin $corners
+  }
+  if {![dict size $own]} { fail "$clock reaches no top register ($inside in the partitions)" }
+  set sums {}
+  dict for {pin corners} $own { dict for {corner time} $corners { dict lappend sums $corner $time } }
+  set means [dict map {corner values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set off 0
+    dict for {corner time} [dict get $rising $clock] { set off [expr {max($off, abs($time - [dict get $means $corner]))}] }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} { fail "$clock reaches every top register inverted" }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set mean [sta::time_sta_ui [lindex [dict values $means] 0]]
+  lappend flat_reference [format "%s: %s, mean of %d top registers %.1f ps (%d partition registers left out)" \
+    $clock $label [dict size $own] $mean $inside]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+set sdc_text [read [set channel [open $sdc]]]
+close $channel
+set calls [regexp -all {\[at_mean_arrival } $sdc_text]
+if {$calls == 0} { fail "$sdc has no at_mean_arrival to take the reference from" }
+set flat_sdc [file rootname $::env(FLAT_REPORT)].sdc
+set channel [open $flat_sdc w]
+puts -nonewline $channel [string map {{[at_mean_arrival } {[flat_top_reference }} $sdc_text]
+close $channel
+set flat_reference {}
 set ::clock_tree_built 1
-read_sdc $sdc
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
+if {[llength $flat_reference] != $calls} { fail "[llength $flat_reference] of $calls references taken" }
+foreach line $flat_reference { puts "reference $line" }
 
 # RESULTS
 set setup_wns [worst_slack -max]
@@ -115,6 +167,8 @@ puts $report "partition netlist $::env(FLAT_FACE_NETLIST)"
 puts $report "partition SPEF $::env(FLAT_FACE_SPEF), on [join $faces {, }]"
 puts $report ""
 puts $report $annotation
+puts $report "port budgets count from the register nearest the mean arrival of the top's own registers:"
+foreach line $flat_reference { puts $report "  $line" }
 puts $report [format "setup worst slack %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
 puts $report [format "hold worst slack %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
 puts $report "max slew violations $slew_violations, max capacitance violations $cap_violations"
