@@ -362,15 +362,28 @@ clock to output per arc, the late one, which is 26 to 29 ps below the late
 arrival of ``grid_wr_data[0]``, ``link_zn_tx_data[3]`` and
 ``link_xp_rx_credit`` and 35 to 82 ps above the early arrival of the same
 outputs and ``apb_prdata[0]``, so a chip's hold check on them is optimistic
-by that much. The gaps are about the size of the 30 ps uncertainty and the 5%
-derate on the clock path, which the model seems to leave out, but we have not
-split them.
+by that much. OpenSTA's ``write_timing_model``, which writes both levels'
+models, sets the SDC's derates aside while it measures, gives each clocked
+output the latest arrival at the pin for setup and hold alike, and gives each
+input the largest setup and hold margins over its paths, measured without
+the derates. That accounts for the direction of these gaps; we have not split
+their size.
 
-The partition's model behaves alike. Top-9 timed by face-7's model reads
-setup -51.4 ps at SS (sign-off), and timed flat through the partitions'
-netlists and parasitics it reads -139.2 ps at SS, 88 ps worse. Hold reads
--3.1 ps at FF both ways. The chip must therefore sign off flat, with both
-levels' netlists and parasitics, and use the models only for early timing.
+The partition's model behaves alike, and the top's SDCs correct the part of
+it that they can (``runs/flat_timing.rst``, top-14n with face-9b). Flat and
+by the model, setup at SS reads +10.2 ps both ways once the flat check counts
+the port budgets from the same register as sign-off (top-9's gap of 88 ps was
+not measured again). Hold from the partitions' outputs was 8 to 35 ps
+optimistic in the model, because its arcs are the late ones; the top's SDCs
+now scale the early side of the partitions' arcs by 0.86, and ``make
+check-view-early`` shows that every output's earliest arrival at every corner
+is at least that fraction of its arc. The partition's inputs had no slew
+limit in the model, so the top did not see 84 pins inside the partitions
+over 320 ps at SS; the model now carries the kit's 320 ps. The margins at the
+partition's inputs still leave out the partition's own 5% derate, which
+flat at FF in shift reads as -0.7 ps into ``u_face_zn/bist_request``. The
+chip must therefore sign off flat, with both levels' netlists and
+parasitics, and use the models only for early timing.
 
 Open items
 ----------

@@ -1,3 +1,5 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
 CHECKS := build/checks
 CHECK_FACE_ODB ?= build/hxe_face/final/final.odb
 CHECK_TOP_ODB ?= build/hxe_top/final/final.odb
@@ -11,9 +13,9 @@ CHANNEL_LIMIT ?= 12
 # The checks read the final databases unless told otherwise. They have no
 # prerequisites, so that a check never rebuilds a level on its way; a missing database fails it.
 .PHONY: checks check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir \
-  check-flat-timing check-floorplan-final check-bist
+  check-flat-timing check-floorplan-final check-bist check-view-early
 checks: check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir check-flat-timing \
-  check-floorplan-final check-bist
+  check-floorplan-final check-bist check-view-early
 
 check-xprop:
 	@mkdir -p $(CHECKS)/xprop
@@ -85,3 +87,24 @@ BIST_TOP ?= $(CHECK_TOP_ODB)
 check-bist:
 	@mkdir -p $(CHECKS)
 	scripts/check_bist.sh $(CHECKS)/bist $(BIST_FACE) $(BIST_TOP) 2>&1 | tee $(CHECKS)/bist.log
+
+# EARLY SIDE OF THE PARTITION'S TIMING VIEW
+# The view's clock-to-output arcs are the latest nominal delays; the top's SDCs scale their early side by one
+# derate. At each corner, the earliest arrival at every clocked output, in the view's own session, must not
+# be earlier than the arc times that derate (scripts/view_early.py).
+VIEW_EARLY_FACE ?= build/hxe_face
+VIEW_EARLY_LOAD ?= 5
+
+check-view-early:
+	@mkdir -p $(CHECKS)/view_early
+	set -o pipefail; derates=$$(grep -hoE 'set_timing_derate -early [0-9.]+ -cell_delay \$$face_models' \
+	  flow/hxe_top/func.sdc flow/hxe_top/shift.sdc | awk '{print $$3}' | sort -u); \
+	if [ $$(grep -c . <<< "$$derates") != 1 ] || [ $$(grep -hc 'cell_delay \$$face_models' flow/hxe_top/func.sdc flow/hxe_top/shift.sdc | paste -sd+ | bc) != 2 ]; then \
+	  echo "FAIL the top's SDCs do not give the partitions' arcs one early derate: '$$derates'"; exit 1; fi; \
+	for corner in slow typical fast; do \
+	  VIEW_ODB=$(VIEW_EARLY_FACE)/final/final.odb VIEW_SPEF=$(VIEW_EARLY_FACE)/views/hxe_face.spef VIEW_CORNER=$$corner \
+	    VIEW_OUT=$(CHECKS)/view_early/$$corner.txt $(CHECK_OPENROAD) scripts/view_early.tcl \
+	    > $(CHECKS)/view_early/$$corner.log 2>&1 || { tail -5 $(CHECKS)/view_early/$$corner.log; exit 1; }; \
+	  python3 scripts/view_early.py --liberty $(VIEW_EARLY_FACE)/views/hxe_face_$$corner.lib \
+	    --arrivals $(CHECKS)/view_early/$$corner.txt --load $(VIEW_EARLY_LOAD) --early $$derates --label $$corner || exit 1; \
+	done 2>&1 | tee $(CHECKS)/view_early.log

@@ -12,6 +12,19 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The partitions' timing view gives each clock-to-output arc its latest nominal delay (OpenSTA's
+# write_timing_model), the same for setup and hold, so the early derate alone left the top's hold checks on
+# paths from the partitions optimistic: flat at FF, top-14n with face-9b read -8.1 ps from u_face_xp's
+# sum_data[255] into u_merge.tap_data, where the view gave +4.5 ps. In the views' own sessions the earliest
+# arrival at every output is 0.871 (SS) to 0.880 (FF) of its arc at 5 fF (make check-view-early), and a
+# load below 5 fF lowers the ratio by up to 0.004, so the early side of the partitions' arcs is scaled by
+# 0.86. The late side keeps 1.05. In flat timing the partitions are their netlists and this line finds no
+# cell.
+set face_models [get_lib_cells -quiet */hxe_face]
+if {[llength $face_models]} {
+  set_timing_derate -early 0.86 -cell_delay $face_models
+}
+
 # TEST CONTROL
 # Both test controls are low for the whole of function mode.
 set_case_analysis 0 [get_ports scan_mode]

@@ -133,7 +133,8 @@ $(TOP_BUILD)/6_route.spef: $(TOP_BUILD)/6_route.odb $(call stamps,$(TOP_FLOW)/ex
 
 # ECO
 # Repairs what extraction shows on the routed database, or passes it on unchanged.
-$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(call stamps,$(TOP_FLOW)/eco.tcl)
+$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(call stamps,$(TOP_FLOW)/eco.tcl) \
+    $(call stamps,$(TOP_FLOW)/func.sdc) $(HXE_FACE_VIEWS)/hxe_face_slow.lib $(HXE_FACE_VIEWS)/hxe_face_fast.lib
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/7_eco.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/7_eco.log; exit 1; }
 

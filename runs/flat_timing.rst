@@ -1,0 +1,75 @@
+Flat timing against the partition's timing view
+===============================================
+
+``make check-flat-timing`` times the top flat: both levels' final netlists, each partition copy
+with the partition's SPEF by ``-path``, every corner and mode in a session of its own
+(``scripts/flat_timing.sh``). Its first run on top-14n (top-14 routed, passed unchanged through the
+ECO stage) with face-9b's views failed at three places where sign-off's hierarchical run of the
+same top, timed by the partition's Liberty view, passed or read less. Each was traced to its cause.
+
+========== ====== =================== =================== ====== ==========================
+corner     mode   setup WNS (ps)      hold WNS (ps)       slew   result
+========== ====== =================== =================== ====== ==========================
+SS         func   -11.3               +16.4               182    FAIL
+TT         func   +77.0               +7.2                27     PASS
+FF         func   +117.9              -8.1                18     FAIL
+SS         shift  +783.2              +29.8               182    PASS
+TT         shift  +855.3              +16.2               27     PASS
+FF         shift  +891.0              -0.7                18     FAIL
+========== ====== =================== =================== ====== ==========================
+
+Port budgets counted from another register
+------------------------------------------
+
+The worst setup paths, flat and hierarchical, are the same: ``grid_wr_ready`` into
+``u_grid_port.grid_wr_data``. Their data delay from the port is 227.3 ps both ways. The
+difference is the launch: the SDC's port budgets count from the register nearest the mean clock
+arrival (``at_mean_arrival`` of sign-off's ``sdc.tcl``). At the top's sign-off the partitions are
+macros, and the mean is over the top's 10,861 registers (reference
+``u_dispatch.tap_data[0][268]``, 596.7 ps late at SS). Flat, it also took the partitions' 28,116
+registers, whose insertion is longer, and chose a register at 618.1 ps, which moved every port
+budget 21.4 ps later. The check now reads a copy of each mode's SDC whose references leave the
+partitions' registers out and otherwise rank the registers as ``at_mean_arrival`` does
+(``flat_top_reference`` in ``scripts/flat_timing.tcl``). It then chose the same register as
+sign-off, and setup at SS reads +10.2 ps, the figure of sign-off's hierarchical run.
+
+Early side of the clock-to-output arcs
+--------------------------------------
+
+At FF the worst hold path runs from ``u_face_xp/u_adder.sum_data[255]`` into
+``u_merge.tap_data[0][255]``: -8.1 ps flat, +4.5 ps timed by the view. The view's arc from
+``clk`` to ``sum_data[255]`` is 225.5 ps after the top's early derate of 0.95; the flat path
+reaches the pin in 212.3 ps. OpenSTA's ``write_timing_model`` gives each clock-to-output arc the
+latest arrival at the pin, with the derates set aside, and the same arc serves setup and hold. In
+the view's own session the earliest arrival at each of the 541 clocked outputs is 0.871 (SS),
+0.877 (TT) and 0.880 (FF) of its arc at 5 fF (``make check-view-early``, which compares the
+three corners' views with ``scripts/view_early.tcl`` and ``scripts/view_early.py``). With 0.95
+every output was 8 to 35 ps early in the view. The top's SDCs now scale the early side of the
+partitions' arcs by 0.86, which also covers loads below 5 fF, and the check fails where an output's
+earliest arrival is earlier than its arc times the SDCs' derate. With the derate of 0.95 that the
+SDCs had before, it fails at each corner::
+
+    FAIL slow: 541 outputs where the derated arc is later than the earliest arrival (lowest ratio 0.871)
+
+and with 0.86 it passes on face-9b (``build/checks_face9/view_early.log``)::
+
+    PASS slow: lowest ratio 0.871 is not below the derate 0.86
+
+No slew limit at the partition's pins
+-------------------------------------
+
+Flat at SS, 84 of the 182 pins over the 320 ps slew limit lie inside the partitions, worst 732.5 ps
+at the hold buffer on ``scan_in[5]`` of ``u_face_xp``; by input they are ``dsp_data`` (21),
+``fwd_data`` (16), ``scan_in`` (13), ``dsp_copy_tag`` (13), ``dsp_copy_index`` (6), ``dsp_tag``
+(5) and nine others. The view gave the partition's pins no slew limit, so neither the top's repair
+nor its sign-off looked at the nets from the top's taps into them. Each view now carries the
+kit's own ``default_max_transition`` of 320 ps (``flow/hxe_face/views.tcl``). With it, the top's
+ECO found 112 nets over the limit where it had found 64.
+
+Hold at the partitions' inputs in shift
+---------------------------------------
+
+Flat at FF in shift, ``u_exchange_ctrl.bist_start`` into ``u_face_zn/bist_request`` reads -0.7 ps.
+The view's hold and setup checks at the partition's inputs are the largest margins over its paths,
+also with the derates set aside, so the 5% on the partition's own clock and data paths is missing
+from them. This has not been corrected in the view or the SDCs; the flat check is the stand-in.
