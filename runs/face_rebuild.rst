@@ -159,3 +159,25 @@ utilization                         52.70%     53.18%
 setup slack, SS (ps), sign-off      +146.2     +150.6
 hold slack, FF (ps), sign-off       +5.6       -2.6 (one SI pin)
 =================================== ========== ========================
+
+Confirming sign-off run of face-9b
+----------------------------------
+
+After the ``--record`` run, a whole sign-off run without it
+(``signoff run -j 4 signoff/hxe_face.toml -D build=build/face9``, 72 minutes beside the top's ECO)
+gave::
+
+    PASS  slack        36 of 36 items passed, 184 s
+    PASS  routing      6 of 6 items passed, 1837 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hxe_face: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +150.7 ps at SS, hold +8.1 ps at FF, 17,642 cells after synthesis, cell area
+3,496.2 um2 and 23.18 mW. Face-9b is therefore the signed-off partition, and ``build/hxe_face``
+is face-9b's folder from then on. The own checks on its final database: ``make check-scan``
+(6 chains, 781 and 777 flops, 0 mismatches), ``check-floorplan-final`` and
+``check-utilization`` (53.18%, window 51 to 55%) pass.
+
+The views were written again afterwards with ``default_max_transition`` (``flow/hxe_face/views.tcl``,
+see ``flat_timing.rst``). That changes only the Liberty files' header; LEF, netlist and SDC are
+the same bytes, and no check of the partition's sign-off reads the views.
