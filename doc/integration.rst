@@ -389,43 +389,39 @@ Open items
 ----------
 
 Each item below stands with its figure in ``signoff/pending`` or in the run
-records.
+records. The figures of the sections above are still those of face-7 and
+top-9 where they say so; the items below are as of top-14 and face-9b.
 
-- **Partition to be rebuilt.** A change to the partition's assertions
-  (950c5f4) reaches its synthesis (17,862 cells against 17,642), so face-7
-  and every view above predate the RTL. The top must then be rebuilt on the
-  new partition views.
-- **Top routing.** Top-9's router left 4,088 violations after three passes,
-  and sign-off reads 1,645 shorts and 26 rule items. Top-11 has 1,932 after
-  three passes and has not been extracted or signed off.
-- **Top DRC and LVS.** 13 rules fail on 295 of 1,472 windows of top-9's GDS
-  (15,074 V6 spacing and 711 M7 width errors first), and LVS traces 73
-  shorts, among them VDD to VSS.
-- **Top rtl check.** On top-9's netlist 5 of 1,865 outputs and 1,122 of
-  10,969 next states differ. The check passes on a trial synthesis with
-  ``-nofsm``, not yet on a layout.
-- **Top timing.** Setup -51.4 ps at SS (270 endpoints), output setup
-  -41.0 ps, hold -3.1 ps at FF (4 grid port registers), and 194 pins over the
-  320 ps slew limit at SS (worst 427.8 ps). Top-11's tree leaves the grid port
-  registers 122 ps early, with setup -21.7 ps after repair.
-- **Flat timing.** Setup -139.2 ps at SS and -21.3 ps at TT, hold -3.1 ps at
-  FF in ``func``, with 401 pins over the slew limit at SS (top-9 with
-  face-7).
-- **IR drop.** At 1.25 times P_peak through both levels VDD drops 3.04% and
-  VSS 3.20% against 3% (top-9 with face-7, an upper bound). At the window's
-  power sign-off reads 1.495% and 1.540% against the top's 1.6%, and 0.342%
-  and 0.311% against the partition's 0.8%.
-- **Partition utilization.** 55.18% against our own check's window of 51 to
-  55% around the specified 53%.
-- **Cells and chains.** The top holds 75,286 placed cells of its own against
-  about 153,000 planned for both levels (the partitions hold 150,780). Its
-  seven clk chains hold about 1,550 flops each against 1,000 planned, so a
-  scan load takes 1,555 cycles.
-- **Views.** The timing models' clock tree paths are not the insertion
-  delays, and their arcs are 22 to 90 ps optimistic at SS on the sampled
-  ports (above). No other port or corner has been compared. Only R0 has been
-  built. The memory has no layout, and its Liberty is typical only, derated
-  10% at every corner instead.
+- **Partition.** Rebuilt on the current RTL and signed off (face-9b,
+  ``SIGNOFF PASS``); its views are in ``build/hxe_face/views``.
+- **Top port buffers.** The link ports connect straight to the partitions'
+  pins since the edge strips were removed, and sign-off's electrical check
+  asks a buffer at every port that switches: 3,096 ports fail it on top-14n.
+  The top needs its link port buffers back, in a floorplan with room for
+  them beside the pins.
+- **Top routing, DRC and LVS.** Top-14 is routed with no router violation;
+  sign-off's LVS on top-14n traces no short. Its routing and drc checks have
+  not run to their end on a top of the current flow.
+- **Top timing.** On top-14n with the partition derate: setup met at every
+  corner (+10.2 ps at SS), hold -16.9 ps at FF on 199 endpoints from the
+  partitions' outputs into the merge taps, and 98 pins over the 320 ps slew
+  limit at SS. Top-14's ECO stage had not finished.
+- **Flat timing.** On top-14n with face-9b, after the reference fix: setup
+  +10.2 ps at SS, hold -8.1 ps at FF in ``func`` (partition outputs, now seen
+  by the top's own timing through the derate) and -0.7 ps in ``shift``
+  (a partition input, whose margin in the view leaves out the partition's
+  own derate), 182 pins over the slew limit at SS, 84 of them inside the
+  partitions (``runs/flat_timing.rst``).
+- **IR drop.** Passes: 1.55% (VDD) and 1.37% (VSS) against 3% at 1.25 times
+  P_peak through both levels, and sign-off's 0.646% and 0.558% against the
+  top's 1.6% (top-14n with face-9b).
+- **Cells and chains.** Top-14 holds 61,245 placed cells of its own, 15,999
+  of them hold cells that drive only scan-in pins.
+- **Views.** The timing models' arcs leave out the derates, clock-to-output
+  arcs are the late ones, and the models' input margins leave out the
+  partition's own derate (above). Only R0 has been built. The memory has no
+  layout, and its Liberty is typical only, derated 10% at every corner
+  instead.
 - **Hand-off not run on current flows.** ``make handoff`` has been run only
   with its inputs pointed at face-7's and top-9's final databases. The flow
   and the constraints have changed since both runs, so the mode SDCs above are

@@ -324,13 +324,38 @@ global-route database has no signal wires on the partitions' pins yet, and
 its cells are those before detailed routing, so these are the figures of
 that stage, not of a final database.
 
+On the final databases
+~~~~~~~~~~~~~~~~~~~~~~
+
+The whole check ran again on the final databases of face-9b (the signed-off
+partition) and top-14n (top-14 routed with no router violation, through the
+ECO stage unchanged), at e6f9609 (``build/checks_final14n``), and sign-off's
+power and ir checks ran on top-14n (``build/signoff/top14n_pir``). At 1.25
+times P_peak (P_peak 36.46 mW a streaming partition, 172.16 mW the top):
+
+===== ============== ================= ================== ====================
+rail  top            partition         sum (limit 3%)     sign-off, window
+===== ============== ================= ================== ====================
+VDD   8.28 mV, 1.18% 2.54 mV, 0.36%    10.82 mV, 1.55%    0.646% of 1.6%
+VSS   7.18 mV, 1.03% 2.41 mV, 0.34%    9.59 mV, 1.37%     0.558% of 1.6%
+===== ============== ================= ================== ====================
+
+Both rails keep 1.45 and 1.63 points of the 3%, and sign-off's top figure at
+the window's 166.3 mW keeps more than half of its 1.6%; the estimate of 0.75%
+above was close. The worst top points are the pins of ``u_face_zn`` (VDD,
+8.28 mV, of which 3.24 mV along the partition's M7 pins and 2.47 mV along
+M9) and of ``u_face_yp`` (VSS). The worst spine cell within 5.4 um of a
+partition's spine edge, where the streams cross, reads 4.63 mV (VDD) and
+4.59 mV (VSS). The split, the P_peak derivation, the bump table and the drop
+maps are in the run record "Static IR drop at 1.25 times peak power", which
+``scripts/ir_report.py`` writes from these two runs.
+
 Not done yet
 ------------
 
-- No top database has been built through routing with the new grid, so
-  neither DRC nor sign-off has seen its V7 and V8 arrays under 2 um straps.
-- Sign-off's power and ir checks have not been run on the new grid.
-- ``signoff/hxe_top.bumps.toml`` follows the grid on the present floorplan
-  (288 spine rows), so checks on top-9's final database, whose straps lie
-  elsewhere, fail on its feed points.
-- Only the typical corner at 0.7 V was analysed.
+- Top-14's own final database (after its ECO stage) has not been solved;
+  its ECO adds hold and repair buffers and changes no supply wire.
+- Sign-off's drc check has not run on a GDS with this grid, so its V7 and V8
+  arrays under 2 um straps have not been checked against the deck.
+- Only the typical corner at 0.7 V was analysed, and the SRAMs are their
+  abstract with a fixed 3.5 mW.

@@ -78,6 +78,9 @@ top-14   global route       +10.4      0         -23.9     0         none   119,
   (bac2cbe), two rounds. Its whole sign-off run with ``--record`` (figures in
   ``signoff.csv``) passed 27 checks and failed only on the two pending rows
   that face-9's misses had left (nothing failed under them; removed since).
+  A confirming whole run without ``--record`` gave ``SIGNOFF PASS``, so
+  face-9b is the signed-off partition and ``build/hxe_face`` its folder.
+  Its views were written again with the pins' slew limit (ee2a4a2).
   WNS and hold are sign-off's figures; area is the die's.
 
 - top-1: RTL at b96c268 with the face-5 views (144.72 x 125.28 um), die
@@ -160,7 +163,11 @@ top-14   global route       +10.4      0         -23.9     0         none   119,
   hold is before the hold stage. See ``top13_placement.rst``. Continued from
   the hold stage at cac9a56 (the flow's default die from then on): detailed
   route with no violation after ten passes; cells by origin after the hold
-  stage. See ``top14_route.rst``.
+  stage. See ``top14_route.rst``. Its first ECO stage (63 hold cells) was
+  stopped once flat timing had shown the partition's view optimistic; the
+  ECO stage ran again from the routed database with face-9b's views as of
+  ee2a4a2 and the SDCs' partition derate (300 hold cells, 112 nets over the
+  slew limit). See ``top14_route.rst`` and ``flat_timing.rst``.
 - top-14n: top-14's routed database passed unchanged through the ECO stage
   (``TOP_ECO_REPAIR=0``) to final views and GDS, for sign-off groups to run
   beside top-14's own ECO.
