@@ -36,6 +36,8 @@ top-12   hold stage         -0.6       -1.2      -17.4     0         none   116,
 top-13   placement repair   -575.8     -208,177  not run   not run   none   not read   not read
 top-13b  shift hold stage   +1.3       0         -39.0     328       none   119,416    not read
 top-14   global route       +10.4      0         -23.9     0         none   119,501    not read
+top-15   hold stage         -6.3       -67.2     +10.0     0         none   not read   53,483
+top-16   hold stage         -11.7      -175.4    +10.0     0         none   not read   54,074
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -174,6 +176,10 @@ top-14   global route       +10.4      0         -23.9     0         none   119,
 - top-15: top-14's placement run from the tree stage at e090821 (SI pins
   kept out of the tree stage's hold repair, write buffer chains regrouped),
   through the hold stage, on 4 threads. See ``top14_route.rst``.
+- top-16: top-14's placement run from the tree stage with the flow at
+  e6f9609, which adds to top-15 face-9b's views with the pins' slew limit and
+  the SDCs' partition derate, through the hold stage on 4 threads. Not
+  routed. See ``top14_route.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

@@ -31,7 +31,28 @@ registers, whose insertion is longer, and chose a register at 618.1 ps, which mo
 budget 21.4 ps later. The check now reads a copy of each mode's SDC whose references leave the
 partitions' registers out and otherwise rank the registers as ``at_mean_arrival`` does
 (``flat_top_reference`` in ``scripts/flat_timing.tcl``). It then chose the same register as
-sign-off, and setup at SS reads +10.2 ps, the figure of sign-off's hierarchical run.
+sign-off, and setup at SS reads +10.2 ps, the figure of sign-off's hierarchical run. The whole
+check again on top-14n with that change (``build/checks_top14n_b``), before the two view fixes
+below:
+
+========== ====== =================== =================== ====== ==========================
+corner     mode   setup WNS (ps)      hold WNS (ps)       slew   result
+========== ====== =================== =================== ====== ==========================
+SS         func   +10.2               +16.4               182    PASS
+TT         func   +83.1               +7.2                27     PASS
+FF         func   +115.7              -8.1                18     FAIL
+SS         shift  +783.2              +29.8               182    PASS
+TT         shift  +855.3              +16.2               27     PASS
+FF         shift  +891.0              -0.7                18     FAIL
+========== ====== =================== =================== ====== ==========================
+
+Up to this run the check failed on slack only and counted slew and capacitance violations without
+failing on them. Since the pins inside the partitions are timed nowhere else at the top, it now
+fails on them as well, so each of the six sessions above would fail. The typical ``func`` session
+run again alone with the new script on top-14n (``build/checks_top14n/flat_try2``) reads::
+
+    RESULT typical func 83.1 0.0 7.2 0.0 27 0
+    FAIL 27 slew and 0 capacitance violations at typical func
 
 Early side of the clock-to-output arcs
 --------------------------------------
@@ -73,3 +94,23 @@ Flat at FF in shift, ``u_exchange_ctrl.bist_start`` into ``u_face_zn/bist_reques
 The view's hold and setup checks at the partition's inputs are the largest margins over its paths,
 also with the derates set aside, so the 5% on the partition's own clock and data paths is missing
 from them. This has not been corrected in the view or the SDCs; the flat check is the stand-in.
+
+What the corrections did at the top
+-----------------------------------
+
+Sign-off's timing groups on top-14n with face-9b's new views and the derate in the SDCs
+(``signoff run ... -D build=build/top14n -D face=build/face9 --only timing``) now read the hold
+miss that flat timing found::
+
+    fail hold/func/FF: -0.016904 ns (at least 0), u_face_xp/sum_data[255] to
+      u_merge.tap_data[0][255]$_DFF_P_/D; 199 of 26874 endpoints miss, by 1.321 ns in all
+
+against -3.9 ps on 5 endpoints with the old views and SDCs. The view is 8.8 ps more pessimistic
+than flat on this path (-16.9 against -8.1 ps), which is the margin that the single derate costs.
+Top-14's ECO stage, run again on these views and SDCs, began its first round with 300 hold cells
+and repair of 112 nets over the slew limit (64 before). Its slew count in the flow's view stayed at
+98, and sign-off's electrical check also reads 98 pins at SS: the pins' new limit reaches the
+flow's repair, but the top's timing of the nets into the partitions still sees slews under 320 ps
+at the partitions' pins, while flat timing reads the same nets up to 732.5 ps at the first cells
+inside. How far the partition's own wires from its pins to those cells account for that has not
+been traced.

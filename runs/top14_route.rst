@@ -150,8 +150,8 @@ Sign-off groups on the routed database (top-14n)
 ------------------------------------------------
 
 Top-14's ECO stage read setup +8.4 ps, hold -3.9 ps and 98 slew violations in the flow's view of the
-extracted route, and began a round with 63 hold cells and 732 nets to route again; it had not
-finished when these records were written. To judge the route itself, a copy of the routed database
+extracted route, and began a round with 63 hold cells and 732 nets to route again; it was stopped
+in its first reroute once flat timing had shown the partition's view optimistic (below). To judge the route itself, a copy of the routed database
 (``build/top14n``) went through the ECO stage with ``TOP_ECO_REPAIR=0`` to final views and a GDS
 (with face-9's final GDS), and ``signoff run signoff/hxe_top.toml -D build=build/top14n -D
 face=build/face9 --only timing,layout,lvs -j 4`` ran on it. Items that had ended by then::
@@ -173,3 +173,55 @@ hops in both modes (tag queue entries into merge taps and one write buffer hop),
 the 320 ps slew limit at SS (worst 444.1 ps at ``place6497/A``), none at TT or FF. These are what
 the ECO stage repairs. The routing, slack, electrical, clocks and other timing checks, and drc, had
 not ended at the stop.
+
+ECO stage on the corrected views
+--------------------------------
+
+The ECO stage ran again from ``6_route.odb`` and its SPEF with face-9b's views as written at
+ee2a4a2 (the pins' 320 ps slew limit) and the SDCs' early derate of 0.86 on the partitions' arcs
+(``flat_timing.rst``), on 8 threads, with ``make TOP_BUILD=build/top14 TOP_THREADS=8
+HXE_FACE_VIEWS=build/face9/views HXE_FACE_GDS=build/face9/final/final.gds`` and every upstream
+target given as old. Its log (``build/top14/logs/7_eco.log``)::
+
+    ECO 0 routing violations left
+    ECO setup 8.4 ps, hold -16.9 ps, 98 slew and 0 capacitance violations
+    ECO round 1
+    [INFO RSZ-0034] Found 112 slew violations.
+    [INFO RSZ-0038] Inserted 168 buffers in 112 nets.
+    ECO 300 hold cells
+    ECO 1447 nets to route again
+
+The reroute of those nets took 50 minutes for its first pass and left 3,658 violations (1,456 shorts,
+mostly M4 and M2, 898 end-of-line keep-out and 703 metal spacing), and 521 after its second pass.
+The first pass of the main route, over every net, had taken 44 minutes. The ECO's router walks the
+whole die in each pass although only 1,447 of its 66,863 nets lost their wires, so a round at the
+top costs about as much as a main-route pass; a hold repair that the hold stage can do before the
+route is cheaper there. The state at the stop is given in the closing section of this record.
+
+Top-16: the tree stage on the corrected views
+---------------------------------------------
+
+Top-16 is top-14's placement (``build/top14`` up to ``3_2_place.odb``, copied into
+``build/top16``) run from the tree stage with the flow at e6f9609: top-15's changes (SI pins out of
+the tree stage's hold repair, write buffer windows) and face-9b's views with the pins' slew limit and
+the SDCs' early derate on the partitions' arcs. It ran on 4 threads through the hold stage and has
+not been routed:
+
+=================================== ============== ============== ==============
+figure (flow view)                  top-14         top-15         top-16
+=================================== ============== ============== ==============
+SI hold cells of the shift stage    154            6,760          6,755
+hold cells of the hold stage        358            2,902          2,653
+global route wirelength (um)        920,723        903,651        903,403
+global route overflow               0              0              0
+setup after the hold stage (ps)     -1.8           -6.3           -11.7
+setup TNS after the hold stage (ps) -3.7           -67.2          -175.4
+hold after the hold stage (ps)      +10.0          +10.0          +10.0
+placed cells after the hold stage   61,245         53,483         54,074
+=================================== ============== ============== ==============
+
+Top-14's SI hold cells came mostly from its tree stage (15,618), which top-15 and top-16 leave to the
+shift stage. Setup after the hold stage is 11.7 ps short at SS, against 1.8 ps for top-14, and has
+not been traced. Top-16 keeps the link ports without port buffers, which sign-off's electrical
+check refuses (``signoff/pending``), so it is a measurement for the next floorplan, not a candidate
+for routing.

@@ -191,4 +191,9 @@ if {$setup_wns < 0 || $hold_wns < 0} {
   puts "FAIL negative slack at $corner $mode"
   exit 1
 }
+# The pins inside the partitions are seen only here, so their slew and load limits fail the check too.
+if {$slew_violations || $cap_violations} {
+  puts "FAIL $slew_violations slew and $cap_violations capacitance violations at $corner $mode"
+  exit 1
+}
 puts "PASS $corner $mode"
