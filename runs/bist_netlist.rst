@@ -1,5 +1,24 @@
-March C- BIST on the final netlists (top-9 with face-7)
-=======================================================
+March C- BIST on the final netlists
+===================================
+
+On face-9b and top-14n
+----------------------
+
+The same target ran on the current final databases, ``make check-bist
+CHECKS=build/checks_final14n BIST_FACE=build/face9/final/final.odb
+BIST_TOP=build/top14n/final/final.odb`` with the scripts at e6f9609: face-9b,
+the signed-off partition, and top-14n, top-14's routed database through the
+ECO stage unchanged (top-14's own ECO adds only buffers and hold cells). Both
+runs pass (``build/checks_final14n/bist.log``)::
+
+    BIST fault: none
+    BIST DONE seen 2610 clk cycles after the command, BIST_STATUS 00000002
+    PASS pass: 24 macros ran March C-
+    BIST fault: yn.transmit_high (slot 15) word 90 bit 77 stuck at 1
+    BIST DONE seen 2610 clk cycles after the command, BIST_STATUS 00000802
+    PASS fault: 24 macros ran March C-
+
+The sections below describe the first run, on top-9 with face-7.
 
 The slab BIST was run through APB on the final netlists: top-9's netlist with
 its six ``hxe_face`` instances, each one face-7's partition netlist. Every one of
