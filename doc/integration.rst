@@ -399,9 +399,9 @@ top-9 where they say so; the items below are as of top-14 and face-9b.
   asks a buffer at every port that switches: 3,096 ports fail it on top-14n.
   The top needs its link port buffers back, in a floorplan with room for
   them beside the pins.
-- **Top routing, DRC and LVS.** Top-14 is routed with no router violation;
-  sign-off's LVS on top-14n traces no short. Its routing and drc checks have
-  not run to their end on a top of the current flow.
+- **Top routing, DRC and LVS.** Top-14 is routed with no router violation,
+  and on top-14n sign-off's routing check passes and its LVS traces no short.
+  Its drc check has not run on a top of the current flow.
 - **Top timing.** On top-14n with the partition derate: setup met at every
   corner (+10.2 ps at SS), hold -16.9 ps at FF on 199 endpoints from the
   partitions' outputs into the merge taps, and 98 pins over the 320 ps slew

@@ -174,6 +174,17 @@ the 320 ps slew limit at SS (worst 444.1 ps at ``place6497/A``), none at TT or F
 the ECO stage repairs. The routing, slack, electrical, clocks and other timing checks, and drc, had
 not ended at the stop.
 
+Sign-off's routing check on top-14n
+-----------------------------------
+
+``signoff run signoff/hxe_top.toml -D build=build/top14n -D face=build/face9 --only routing -j 4``
+(13 minutes) passed every item of the routing check on top-14's route; it failed only because
+nothing failed under the pending row ``hxe_top:routing``, which is therefore removed::
+
+    FAIL  routing      6 of 7 items passed, 801 s
+            fail pending/*: nothing fails under the pending row hxe_top:routing: remove the row
+    figures: wire_length_um=8.2467e+05
+
 ECO stage on the corrected views
 --------------------------------
 
