@@ -405,7 +405,7 @@ top-9 where they say so; the items below are as of top-14 and face-9b.
 - **Top timing.** On top-14n with the partition derate: setup met at every
   corner (+10.2 ps at SS), hold -16.9 ps at FF on 199 endpoints from the
   partitions' outputs into the merge taps, and 98 pins over the 320 ps slew
-  limit at SS. Top-14's ECO stage had not finished.
+  limit at SS. Top-14's ECO stage stopped in its reroute (DRT-1231).
 - **Flat timing.** On top-14n with face-9b, after the reference fix: setup
   +10.2 ps at SS, hold -8.1 ps at FF in ``func`` (partition outputs, now seen
   by the top's own timing through the derate) and -0.7 ps in ``shift``
@@ -422,7 +422,8 @@ top-9 where they say so; the items below are as of top-14 and face-9b.
   partition's own derate (above). Only R0 has been built. The memory has no
   layout, and its Liberty is typical only, derated 10% at every corner
   instead.
-- **Hand-off not run on current flows.** ``make handoff`` has been run only
-  with its inputs pointed at face-7's and top-9's final databases. The flow
-  and the constraints have changed since both runs, so the mode SDCs above are
-  today's constraints on older layouts.
+- **Hand-off on the current databases.** ``make handoff`` ran at c3eded0
+  with its inputs pointed at face-9b and top-14n (``build/handoff_14n``;
+  every file of both manifests written or copied). The figures in the
+  sections above were read from the earlier hand-off of face-7 and top-9 and
+  have not yet been read again from it.

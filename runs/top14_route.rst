@@ -207,7 +207,16 @@ mostly M4 and M2, 898 end-of-line keep-out and 703 metal spacing), and 521 after
 The first pass of the main route, over every net, had taken 44 minutes. The ECO's router walks the
 whole die in each pass although only 1,447 of its 66,863 nets lost their wires, so a round at the
 top costs about as much as a main-route pass; a hold repair that the hold stage can do before the
-route is cheaper there. The state at the stop is given in the closing section of this record.
+route is cheaper there. In its third pass, at 492 violations, the router stopped with::
+
+    [ERROR DRT-1231] Pin u_grid_port.g_buffer\[9\].entry_value\[20\]$_DFF_P_/SI does not have access point
+    Error: eco.tcl, 171 DRT-1231
+
+on a write buffer flop whose net the round had not touched: a cell placed or moved beside it by the
+round's detailed placement took its pin's access. ``eco.tcl`` destroys the wires only of nets whose
+pins or cells changed, so it has no answer to this. Top-14 therefore still has no final database of
+its own. Giving the round's reroute the nets of every cell beside a new or moved one as well, and
+routing again on this error, is the next change to the stage; it has not been written or run.
 
 Top-16: the tree stage on the corrected views
 ---------------------------------------------
