@@ -241,7 +241,11 @@ placed cells after the hold stage   61,245         53,483         54,074
 =================================== ============== ============== ==============
 
 Top-14's SI hold cells came mostly from its tree stage (15,618), which top-15 and top-16 leave to the
-shift stage. Setup after the hold stage is 11.7 ps short at SS, against 1.8 ps for top-14, and has
-not been traced. Top-16 keeps the link ports without port buffers, which sign-off's electrical
+shift stage. Setup after the hold stage is 11.7 ps short at SS, against 1.8 ps for top-14. Its worst
+path, read in the hold stage's log, runs from ``grid_wr_ready`` into
+``u_grid_port.grid_wr_addr[10]``: the capture register is clocked 61.5 ps before the reference
+register of the port budget (545.9 against 607.4 ps), and an OR3x1 behind the write enable's
+fanout of 97 takes 108.9 ps. Why top-16's tree clocks the grid port's registers earlier than
+top-14's has not been traced. Top-16 keeps the link ports without port buffers, which sign-off's electrical
 check refuses (``signoff/pending``), so it is a measurement for the next floorplan, not a candidate
 for routing.
