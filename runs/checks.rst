@@ -22,6 +22,32 @@ check-utilization   face database           53%, window 51 to 55%             52
 check-channels      top database            at most 12 um                     6.00 um         PASS
 =================== ======================= ================================= =============== ========
 
+On face-9b's final database (the signed-off partition) and top-14n's (top-14's route through the
+ECO stage unchanged), with the scripts at e6f9609 or later, in ``build/checks_face9`` and
+``build/checks_final14n``:
+
+=================== ================================= ============================== ========
+target              limit                             figure                         result
+=================== ================================= ============================== ========
+check-scan          every chain shifts exactly        face: 6 chains, 0 mismatches   PASS
+check-floorplan-    pins, macros, layers, chains      face-9b                        PASS
+final
+check-utilization   53%, window 51 to 55%             53.18%                         PASS
+check-slvt          SLVT at most 32% of cells         face 1.15%, top 3.90%          PASS
+check-channels      at most 12 um                     8.88 um                        PASS
+check-view-early    earliest output arrival not       lowest ratio 0.871 (SS),       PASS
+                    below arc x 0.86                  0.877 (TT), 0.880 (FF)
+check-ir            3% per rail at 1.25 x peak        VDD 1.55%, VSS 1.37%           PASS
+check-bist          March C- on 24 macros, a planted  0x2, and 0x802 with the fault  PASS
+                    fault reported
+check-flat-timing   no negative slack, no slew or     hold -8.1 ps (FF func), -0.7   FAIL
+                    load violation                    ps (FF shift), 182 slew pins
+=================== ================================= ============================== ========
+
+``check-flat-timing`` ran before its slew criterion was added; its failure on slew is from the
+single session run again afterwards (``flat_timing.rst``). ``check-xprop`` and ``check-scan-top``
+have not run on these databases.
+
 On face-7's final database and, since the top has no final database yet,
 top-8's global-route database:
 
