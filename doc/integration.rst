@@ -8,14 +8,15 @@ to the charge grid, the APB slave and the scan ports, and feeds it from the
 bump array above it. The partition's own views come with it, for flat timing
 and for checks that descend into the partitions.
 
-The engine is not signed off (see Open items below). Figures in these notes
-come from run face-7 (partition, ``build/hxe_face``, flow and RTL as at
-86a09ee) and run top-9 (top, ``build/hxe_top``, flow as at 51b41da) unless a
-line names another source. Views and clock figures of the top were written
-from those two final databases by the hand-off rules in
-``build/handoff_dev``, with the checkout at 62c3698 and the hand-off scripts
-not yet committed. Both levels will be rebuilt, and every figure here will be
-updated from the new runs.
+The engine is not signed off (see Open items below); the partition is
+(face-9b). Figures in these notes come from run face-7 (partition, flow and
+RTL as at 86a09ee) and run top-9 (top, flow as at 51b41da) unless a line
+names another source. Views and clock figures of the top were written from
+those two final databases by the hand-off rules in ``build/handoff_dev``,
+with the checkout at 62c3698 and the hand-off scripts not yet committed.
+Both levels have been rebuilt since (face-9b, top-14), and ``make handoff``
+has run on face-9b and top-14n; the figures here have not yet all been read
+again from those runs, and the sections that have been say so.
 
 Hand-off views
 --------------
