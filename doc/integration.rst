@@ -380,7 +380,7 @@ now scale the early side of the partitions' arcs by 0.86, and ``make
 check-view-early`` shows that every output's earliest arrival at every corner
 is at least that fraction of its arc. The partition's inputs had no slew
 limit in the model, so the top did not see 84 pins inside the partitions
-over 320 ps at SS; the model now carries the kit's 320 ps. The margins at the
+over 320 ps at SS; each input pin of the model now carries the kit's 320 ps. The margins at the
 partition's inputs still leave out the partition's own 5% derate, which
 flat at FF in shift reads as -0.7 ps into ``u_face_zn/bist_request``. The
 chip must therefore sign off flat, with both levels' netlists and

@@ -178,6 +178,6 @@ is face-9b's folder from then on. The own checks on its final database: ``make c
 (6 chains, 781 and 777 flops, 0 mismatches), ``check-floorplan-final`` and
 ``check-utilization`` (53.18%, window 51 to 55%) pass.
 
-The views were written again afterwards with ``default_max_transition`` (``flow/hxe_face/views.tcl``,
-see ``flat_timing.rst``). That changes only the Liberty files' header; LEF, netlist and SDC are
+The views were written again afterwards with a 320 ps slew limit on the pins (``flow/hxe_face/views.tcl``,
+see ``flat_timing.rst``). That changes only the Liberty files (header and input pins); LEF, netlist and SDC are
 the same bytes, and no check of the partition's sign-off reads the views.

@@ -84,8 +84,8 @@ at the hold buffer on ``scan_in[5]`` of ``u_face_xp``; by input they are ``dsp_d
 ``fwd_data`` (16), ``scan_in`` (13), ``dsp_copy_tag`` (13), ``dsp_copy_index`` (6), ``dsp_tag``
 (5) and nine others. The view gave the partition's pins no slew limit, so neither the top's repair
 nor its sign-off looked at the nets from the top's taps into them. Each view now carries the
-kit's own ``default_max_transition`` of 320 ps (``flow/hxe_face/views.tcl``). With it, the top's
-ECO found 112 nets over the limit where it had found 64.
+kit's own limit of 320 ps (``flow/hxe_face/views.tcl``), first as the library's
+``default_max_transition`` and then on every input pin (below).
 
 Hold at the partitions' inputs in shift
 ---------------------------------------
@@ -109,8 +109,12 @@ against -3.9 ps on 5 endpoints with the old views and SDCs. The view is 8.8 ps m
 than flat on this path (-16.9 against -8.1 ps), which is the margin that the single derate costs.
 Top-14's ECO stage, run again on these views and SDCs, began its first round with 300 hold cells
 and repair of 112 nets over the slew limit (64 before). Its slew count in the flow's view stayed at
-98, and sign-off's electrical check also reads 98 pins at SS: the pins' new limit reaches the
-flow's repair, but the top's timing of the nets into the partitions still sees slews under 320 ps
-at the partitions' pins, while flat timing reads the same nets up to 732.5 ps at the first cells
-inside. How far the partition's own wires from its pins to those cells account for that has not
-been traced.
+98, and sign-off's electrical check also read 98 pins at SS. The cause is in how the limit was
+given. A scratch OpenSTA session (top-14n's netlist and SPEF, face-9b's SS view, ``func.sdc``)
+reads 732.2 ps at ``u_face_xp/scan_in[5]`` itself, from a BUFx2 of the top's driving 55.4 fF to
+the partition, and still counted 98 violators: OpenSTA applied the library's
+``default_max_transition`` to the kit's cells but not to the macro's pins. With
+``max_transition : 320`` on each of the 847 input pins it counts 182, 84 of them at the
+partitions' pins, the same as flat timing. ``views.tcl`` now writes the pin attribute too, and
+face-9b's views were written again with it (LEF, netlist and SDC unchanged). Neither top-14's ECO
+nor sign-off has run on these views yet.
