@@ -40,6 +40,8 @@ check-view-early    earliest output arrival not       lowest ratio 0.871 (SS),  
 check-ir            3% per rail at 1.25 x peak        VDD 1.55%, VSS 1.37%           PASS
 check-bist          March C- on 24 macros, a planted  0x2, and 0x802 with the fault  PASS
                     fault reported
+check-scan-top      every chain shifts exactly        top: 44 chains, 10,905 flops,  PASS
+                                                      0 mismatches
 check-xprop         no control output X or Z after    RTL, face-9b and top-14n       PASS
                     reset                             netlists, 17 outputs
 check-flat-timing   no negative slack, no slew or     hold -8.1 ps (FF func), -0.7   FAIL
@@ -47,8 +49,7 @@ check-flat-timing   no negative slack, no slew or     hold -8.1 ps (FF func), -0
 =================== ================================= ============================== ========
 
 ``check-flat-timing`` ran before its slew criterion was added; its failure on slew is from the
-single session run again afterwards (``flat_timing.rst``). ``check-scan-top`` was still simulating
-at the stop.
+single session run again afterwards (``flat_timing.rst``). ``check-scan-top`` took about an hour.
 
 On face-7's final database and, since the top has no final database yet,
 top-8's global-route database:
