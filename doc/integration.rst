@@ -401,8 +401,8 @@ top-9 where they say so; the items below are as of top-14 and face-9b.
   The top needs its link port buffers back, in a floorplan with room for
   them beside the pins.
 - **Top routing, DRC and LVS.** Top-14 is routed with no router violation,
-  and on top-14n sign-off's routing check passes and its LVS traces no short.
-  Its drc check has not run on a top of the current flow.
+  and on top-14n sign-off's routing and drc checks pass (drc on the 320 of
+  1,598 windows that it drew) and its LVS traces no short.
 - **Top timing.** On top-14n with the partition derate: setup met at every
   corner (+10.2 ps at SS), hold -16.9 ps at FF on 199 endpoints from the
   partitions' outputs into the merge taps, and 98 pins over the 320 ps slew

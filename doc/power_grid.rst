@@ -355,7 +355,7 @@ Not done yet
 
 - Top-14's own final database (after its ECO stage) has not been solved;
   its ECO adds hold and repair buffers and changes no supply wire.
-- Sign-off's drc check has not run on a GDS with this grid, so its V7 and V8
-  arrays under 2 um straps have not been checked against the deck.
+- Sign-off's drc check passes on top-14n's GDS with this grid, on the 320 of
+  1,598 windows that it drew; the other windows have not been checked.
 - Only the typical corner at 0.7 V was analysed, and the SRAMs are their
   abstract with a fixed 3.5 mW.

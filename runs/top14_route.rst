@@ -174,8 +174,8 @@ the 320 ps slew limit at SS (worst 444.1 ps at ``place6497/A``), none at TT or F
 the ECO stage repairs. The routing, slack, electrical, clocks and other timing checks, and drc, had
 not ended at the stop.
 
-Sign-off's routing check on top-14n
------------------------------------
+Sign-off's routing and drc checks on top-14n
+--------------------------------------------
 
 ``signoff run signoff/hxe_top.toml -D build=build/top14n -D face=build/face9 --only routing -j 4``
 (13 minutes) passed every item of the routing check on top-14's route; it failed only because
@@ -184,6 +184,17 @@ nothing failed under the pending row ``hxe_top:routing``, which is therefore rem
     FAIL  routing      6 of 7 items passed, 801 s
             fail pending/*: nothing fails under the pending row hxe_top:routing: remove the row
     figures: wire_length_um=8.2467e+05
+
+Sign-off's drc check on top-14n's GDS (``--only drc -j 8``, 65 minutes, with face-9b's GDS inside)
+also passed every item, and failed only on the pending row ``hxe_top:drc``, now removed::
+
+    FAIL  drc          3 of 4 items passed, 3895 s
+            fail pending/*: nothing fails under the pending row hxe_top:drc: remove the row
+            note: the deck ran on 320 of the die's 1598 windows; --seed draws others
+            note: 431542 markers lie in 17 rules that stock blocks break too, and are not judged
+
+So the grid of 2 um M8 and M9 straps with their V7 and V8 arrays, and top-14's route, pass the deck
+on the windows that sign-off drew. The ECO's new cells and wires have not been checked.
 
 ECO stage on the corrected views
 --------------------------------
