@@ -8,15 +8,14 @@ to the charge grid, the APB slave and the scan ports, and feeds it from the
 bump array above it. The partition's own views come with it, for flat timing
 and for checks that descend into the partitions.
 
-The engine is not signed off (see Open items below); the partition is
-(face-9b). Figures in these notes come from run face-7 (partition, flow and
-RTL as at 86a09ee) and run top-9 (top, flow as at 51b41da) unless a line
-names another source. Views and clock figures of the top were written from
-those two final databases by the hand-off rules in ``build/handoff_dev``,
-with the checkout at 62c3698 and the hand-off scripts not yet committed.
-Both levels have been rebuilt since (face-9b, top-14), and ``make handoff``
-has run on face-9b and top-14n; the figures here have not yet all been read
-again from those runs, and the sections that have been say so.
+The engine is not signed off (see Open items below). The partition is signed
+off as run face-9b. Figures in these notes come from run face-9b (partition)
+and run top-14n (top) unless a line names another source. Top-14n is top-14's
+route taken through the ECO stage without repair, because top-14's own ECO
+stage stopped in its reroute. ``make handoff`` ran at c3eded0 on the final
+databases of both runs (``build/face9/final`` and ``build/top14n/final``) and
+wrote the views, the mode SDCs and the top's clock figures into
+``build/handoff_14n``.
 
 Hand-off views
 --------------
@@ -61,7 +60,8 @@ The outline is 463.104 x 330.48 um (153,047 um2), from the floorplan of run
 top-14, which is the flow's default from commit cac9a56 on. Signal pins are
 0.3 um deep on the die edge. The partition is 147.744 x 125.28 um, with its
 link pins on the north edge and its spine pins on the south edge, both on M5.
-The pin places below are read from top-14's floorplan database.
+The pin places below are read from top-14's floorplan database, and top-14n's
+abstract in the hand-off has the same pins, layers and spans.
 
 ====== ======== ===================================================== ======= ===================
 edge   layer    ports                                                 pins    span (um)
@@ -108,7 +108,7 @@ where it is odd.
 
 Our drop analyses take the bump points as ideal sources, so the package and
 bump drop is the chip's. At 1.25 times P_peak (below) the block draws about
-317 mA at 0.7 V, or about 12 mA a bump on average.
+307 mA at 0.7 V, or about 11 mA a bump on average.
 
 Clocks
 ------
@@ -116,10 +116,11 @@ Clocks
 ``clk`` and ``pclk`` are asynchronous. The tester drives both with the same
 clock in ``shift``. Each clock's insertion delay below is the arrival of its
 rising edge at the registers, from the clock pin, with the parasitics of the
-final routing and the 5% derates, written by the top's view sessions. The
-mean is over the top's own registers. It is the point that every port budget
-counts from, so the chip's tree must drive the block's clock pin that much
-ahead of the edge at its own registers.
+final routing and the 5% derates, written by the top's view sessions of the
+hand-off (``build/handoff_14n/logs/hxe_top_views_CORNER.log``, top-14n with
+face-9b's models). The mean is over the top's own registers. It is the point
+that every port budget counts from, so the chip's tree must drive the block's
+clock pin that much ahead of the edge at its own registers.
 
 ``clk`` is on the west edge (M4) and runs at 1.0 ns in ``func``. ``pclk`` is
 on the east edge (M6) and runs at 10 ns. Both run at 5.0 ns in ``shift``.
@@ -127,25 +128,27 @@ on the east edge (M6) and runs at 10 ns. Both run at 5.0 ns in ``shift``.
 ====== ====== ======================== ===========
 clock  corner all registers (ps)       mean (ps)
 ====== ====== ======================== ===========
-clk    SS     571.5 to 725.9           641.1
-clk    TT     435.8 to 556.6           491.8
-clk    FF     357.8 to 463.8           406.8
-pclk   SS     51.2 to 64.2             57.5
-pclk   TT     38.8 to 48.9             43.6
-pclk   FF     31.7 to 40.2             35.7
+clk    SS     491.4 to 639.7           555.9
+clk    TT     385.7 to 504.5           438.9
+clk    FF     315.3 to 435.9           374.9
+pclk   SS     45.0 to 55.2             50.1
+pclk   TT     35.2 to 43.5             39.4
+pclk   FF     29.9 to 37.1             33.5
 ====== ====== ======================== ===========
 
 The ``clk`` range includes the partitions' registers, which are reached
-through the partitions' clock pins (372 to 432 ps at SS) and their own trees
-(242 to 294 ps in the partition's SS model). At SS the latest register is
-inside ``u_face_xp``.
+through the partitions' clock pins (285 to 345 ps at SS) and their own trees
+(226 to 295 ps in the partition's SS model). At SS the earliest register is
+one of the top's own and the latest is inside ``u_face_yp``. At TT and FF the
+earliest is inside ``u_face_xn`` and the latest is in the grid port's write
+buffer.
 
 Note that the top's timing models do not give these figures. Their
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` are 601.5 and
-411.5 ps (rise, SS). The minimum is the earliest top register without the
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` are 517.3 and
+328.1 ps (rise, SS). The minimum is the earliest top register without the
 derate and the maximum the latest partition pin without the derate, with the
 partitions' own trees left out. A tool that balances the block by these
-attributes (for example by the mean of the two maxima, 445 ps) will clock it
+attributes (for example by the mean of the two maxima, 350 ps) will clock it
 about 200 ps late at SS. Use the table instead.
 
 Uncertainty is 30 ps for setup and 8 ps for hold, with 5% OCV on cells and
@@ -177,6 +180,22 @@ test control  ``scan_en``, ``scan_mode``    none   held low         held high
 F is one of ``xp``, ``xn``, ``yp``, ``yn``, ``zp`` and ``zn``. Chain 36
 (``scan_in[36]``, ``scan_out[36]``) counts from pclk. Inputs and outputs of an
 interface have the same budget.
+
+Each budget counts from one register of its clock, the one nearest the mean
+arrival at SS and FF together. The hand-off's mode SDCs name it in every
+``set_input_delay`` and ``set_output_delay`` with ``-reference_pin``. On
+top-14n these are:
+
+====== ====== ======================================================
+mode   clock  reference register
+====== ====== ======================================================
+func   clk    ``u_grid_port.g_skid[1].entry_value[232]$_DFF_P_``
+shift  clk    ``u_dispatch.tap_data[0][539]$_DFF_P_``
+both   pclk   ``u_apb_regs.u_status_sync.q[5]$_SDFF_PN0_``
+====== ====== ======================================================
+
+At SS the ``func`` reference is clocked 521.1 ps after the clock pin at the
+earliest and 590.8 ps at the latest, around the mean of 555.9 ps.
 
 The link budget assumes the PHY beside each port. The grid budget is the
 specification's 650 ps each way, for a port across the die. In ``shift`` the
@@ -245,8 +264,8 @@ Scan
 
 Every flop but the synchronizers' stages is a scan flop. In test,
 ``scan_mode`` is high throughout, ``scan_en`` is high for shift, and both
-clock pins take the tester's clock at 200 MHz. The longest chain is 1,555
-flops, so a load takes 1,555 shift cycles (7.8 us).
+clock pins take the tester's clock at 200 MHz. The longest chain is 1,552
+flops, so a load takes 1,552 shift cycles (7.8 us).
 
 ============ ============================== ======= ==============
 chains       flops                          clock   length
@@ -258,16 +277,22 @@ chains       flops                          clock   length
 24 to 29     ``u_face_zp``                  clk     777 to 781
 30 to 35     ``u_face_zn``                  clk     777 to 781
 36           APB registers                  pclk    47
-37 to 42     the top's own                  clk     1,555
-43           the top's own                  clk     1,549
+37 to 42     the top's own                  clk     1,552
+43           the top's own                  clk     1,546
 ============ ============================== ======= ==============
 
-The last chain of each partition holds 777 flops and the others 781. Every
-chain inverts, so ``scan_out[k]`` gives the complement of the bit shifted in
-L cycles earlier. ``make check-scan-top`` on top-9 shifted every chain in
-simulation with no mismatch. Shift timing is checked in the ``shift`` mode,
-with +760.8 ps of setup and +10.0 ps of hold in top-9's flow view, and
-+765.8 ps and +8.5 ps when both levels are timed flat.
+The last chain of each partition holds 777 flops and the others 781. Chains 0
+to 36 invert, so ``scan_out[k]`` gives the complement of the bit shifted in L
+cycles earlier. Chains 37 to 43 do not invert. ``make check-scan-top`` on
+top-14n, with face-9b's netlist in every partition, shifted all 44 chains in
+simulation with no mismatch (``build/checks_final14n/scan_top.log``).
+
+Shift timing is checked in the ``shift`` mode. Sign-off's timing of top-14n
+by face-9b's models reads +783.2 ps of setup at SS and -16.9 ps of hold at FF,
+on the same path from ``u_face_xp/sum_data[255]`` into ``u_merge.tap_data``
+as in ``func`` (Open items). Timed flat with both levels' netlists, setup is
+again +783.2 ps at SS and hold -0.7 ps at FF, into
+``u_face_zn/bist_request``.
 
 Capture has not been simulated, and no test patterns have been generated.
 
@@ -288,9 +313,12 @@ One command runs March C- on all 24 slab macros at once:
 The core drops a start while an exchange or a BIST runs and sets REJECTED in
 STATUS. A taken start clears DONE and FAIL. A core reset clears BIST_STATUS.
 The BIST leaves the macros' contents undefined, so it must not run inside an
-exchange. In gate simulation of top-9's final netlist, run ``bist`` read
-BIST_STATUS 0x2 (done, no fail) 2,620 cycles after its command. A BIST that
-finds a fault has not been simulated, because the macro models never fail.
+exchange. In gate simulation of top-14n's final netlist with face-9b's in
+every partition (``make check-bist``, ``build/checks_final14n/bist.log``),
+BIST_STATUS read 0x2 (done, no fail) 2,610 cycles after the command. With one
+cell of a face yn macro held at 1 in the SRAM model, it read 0x802, which is
+DONE and the yn FAIL bit. No other fault has been simulated on these
+netlists.
 
 Power
 -----
@@ -302,17 +330,17 @@ accessed each cycle and random data in the adders. Our own check (``make
 check-ir``) scales the window's activity to that peak, with each SRAM at
 3.5 mW.
 
-================================================== =========== ============
+================================================== =========== ==========================
 figure                                             value       source
-================================================== =========== ============
-whole block, peak window                           170.3 mW    sign-off, top-9
-of which six partitions, 23.77 mW each             142.6 mW    sign-off, face-7
-P_peak, whole block                                177.67 mW   check-ir
-streaming partition at P_peak                      37.35 mW    check-ir
-idle partition, counted at the highest idle copy   15.63 mW    check-ir
-spine at P_peak                                    40.45 mW    check-ir
-1.25 x P_peak                                      222.1 mW
-================================================== =========== ============
+================================================== =========== ==========================
+whole block, peak window                           166.3 mW    sign-off, top-14n
+of which six partitions, 23.18 mW each             139.1 mW    sign-off, face-9b
+P_peak, whole block                                172.16 mW   check-ir, top-14n, face-9b
+streaming partition at P_peak                      36.46 mW    check-ir, face-9b
+idle partition, counted at the highest idle copy   15.17 mW    check-ir, face-9b
+spine at P_peak                                    38.56 mW    check-ir, top-14n
+1.25 x P_peak                                      215.2 mW
+================================================== =========== ==========================
 
 All power figures are estimates. They come from the typical corner at 0.7 V
 only, the SRAM's power is the specification's assumed 3.5 mW, and the SRAM has
@@ -335,53 +363,57 @@ What each view is good for
   on ``hxe_top`` and the partition's on each of the six instances with
   ``read_spef -path``.
 - **Mode SDCs.** Timing of the block alone, or flat. The reference register of
-  each budget was chosen at SS and FF together on top-9's layout. The SDCs are
-  the checkout's constraints as read on that layout, so a constraint changed
-  since the run is already in them.
+  each budget was chosen at SS and FF together on top-14n's layout (Port
+  budgets above). The SDCs are the checkout's constraints as read on that
+  layout, so a constraint changed since the run is already in them.
 - **Timing models.** Early chip timing and floorplanning, in ``func`` only.
   They were written without port drivers and with propagated clocks, one
   corner a session. ``shift`` has no model and is timed with the netlist.
 
 The models are not accurate enough for sign-off. We compared a sample of
 ports at SS between the top's model and the top's own timing, in an OpenROAD
-session of ours on top-9's final database with the constraints that the
-models were written from (``build/handoff_dev/logs/compare_slow.log``). The
-model asks less than the layout:
+session of ours on top-14n's final database with face-9b's SS model from the
+hand-off and the constraints that the models were written from
+(``flow/hxe_top/views.sdc``). The model asks less than the layout:
 
 =================================== =================== ==================
 port                                setup, model / own   hold, model / own
 =================================== =================== ==================
-``grid_wr_ready``                   -383.5 / -293.6 ps   517.6 / 565.6 ps
-``grid_rd_data[0]``                 -456.8 / -370.9 ps   490.8 / 538.9 ps
-``link_xp_rx_data[20]``             -240.1 / -174.4 ps   280.5 / 327.6 ps
-``link_zn_rx_valid``                -448.9 / -387.1 ps   489.2 / 522.8 ps
-``apb_pwdata[0]``                   184.7 / 228.2 ps     -39.8 / -17.5 ps
+``grid_wr_ready``                   -330.6 / -257.4 ps   438.4 / 481.8 ps
+``grid_rd_data[0]``                 -389.9 / -313.4 ps   421.9 / 465.7 ps
+``link_xp_rx_data[20]``             -335.0 / -275.8 ps   374.4 / 397.7 ps
+``link_zn_rx_valid``                -365.1 / -312.0 ps   400.9 / 425.5 ps
+``apb_pwdata[0]``                   171.7 / 216.6 ps     -25.8 / -11.2 ps
 =================================== =================== ==================
 
-Setup is 44 to 90 ps short and hold 22 to 48 ps short. Outputs carry one
-clock to output per arc, the late one, which is 26 to 29 ps below the late
-arrival of ``grid_wr_data[0]``, ``link_zn_tx_data[3]`` and
-``link_xp_rx_credit`` and 35 to 82 ps above the early arrival of the same
+Setup is 45 to 77 ps short and hold 15 to 44 ps short. Outputs carry one
+clock to output per arc, the late one. At 5 fF it is 21 to 26 ps below the
+late arrival of ``grid_wr_data[0]``, ``link_zn_tx_data[3]`` and
+``link_xp_rx_credit``, and 32 to 108 ps above the early arrival of the same
 outputs and ``apb_prdata[0]``, so a chip's hold check on them is optimistic
 by that much. OpenSTA's ``write_timing_model``, which writes both levels'
 models, sets the SDC's derates aside while it measures, gives each clocked
 output the latest arrival at the pin for setup and hold alike, and gives each
 input the largest setup and hold margins over its paths, measured without
-the derates. That accounts for the direction of these gaps; we have not split
+the derates. That accounts for the direction of these gaps. We have not split
 their size.
 
 The partition's model behaves alike, and the top's SDCs correct the part of
-it that they can (``runs/flat_timing.rst``, top-14n with face-9b). Flat and
-by the model, setup at SS reads +10.2 ps both ways once the flat check counts
-the port budgets from the same register as sign-off (top-9's gap of 88 ps was
-not measured again). Hold from the partitions' outputs was 8 to 35 ps
-optimistic in the model, because its arcs are the late ones; the top's SDCs
+it that they can (run record "Flat timing against the partition's timing
+view", top-14n with face-9b). Flat and by the model, setup at SS reads
++10.2 ps both ways once the flat check counts the port budgets from the same
+register as sign-off. Hold from the partitions' outputs was 8 to 35 ps
+optimistic in the model, because its arcs are the late ones. The top's SDCs
 now scale the early side of the partitions' arcs by 0.86, and ``make
 check-view-early`` shows that every output's earliest arrival at every corner
 is at least that fraction of its arc. The partition's inputs had no slew
-limit in the model, so the top did not see 84 pins inside the partitions
-over 320 ps at SS; each input pin of the model now carries the kit's 320 ps. The margins at the
-partition's inputs still leave out the partition's own 5% derate, which
+limit in the model, so the top did not see 84 pins inside the partitions over
+320 ps at SS. Each input pin of the model in ``build/face9/views`` now carries
+the kit's 320 ps (f698e7c). The partition's Liberty files in
+``build/handoff_14n`` were copied before that change and hold only the
+library default, which OpenSTA does not apply at a macro's pins, so take them
+from ``build/face9/views`` until ``make handoff`` runs again. The margins at
+the partition's inputs still leave out the partition's own 5% derate, which
 flat at FF in shift reads as -0.7 ps into ``u_face_zn/bist_request``. The
 chip must therefore sign off flat, with both levels' netlists and
 parasitics, and use the models only for early timing.
@@ -390,11 +422,11 @@ Open items
 ----------
 
 Each item below stands with its figure in ``signoff/pending`` or in the run
-records. The figures of the sections above are still those of face-7 and
-top-9 where they say so; the items below are as of top-14 and face-9b.
+records. The sections above and the items below are as of face-9b and
+top-14n.
 
 - **Partition.** Rebuilt on the current RTL and signed off (face-9b,
-  ``SIGNOFF PASS``); its views are in ``build/hxe_face/views``.
+  ``SIGNOFF PASS``), and its views are in ``build/hxe_face/views``.
 - **Top port buffers.** The link ports connect straight to the partitions'
   pins since the edge strips were removed, and sign-off's electrical check
   asks a buffer at every port that switches: 3,096 ports fail it on top-14n.
@@ -412,19 +444,21 @@ top-9 where they say so; the items below are as of top-14 and face-9b.
   by the top's own timing through the derate) and -0.7 ps in ``shift``
   (a partition input, whose margin in the view leaves out the partition's
   own derate), 182 pins over the slew limit at SS, 84 of them inside the
-  partitions (``runs/flat_timing.rst``).
+  partitions (run record "Flat timing against the partition's timing view").
 - **IR drop.** Passes: 1.55% (VDD) and 1.37% (VSS) against 3% at 1.25 times
   P_peak through both levels, and sign-off's 0.646% and 0.558% against the
   top's 1.6% (top-14n with face-9b).
-- **Cells and chains.** Top-14 holds 61,245 placed cells of its own, 15,999
-  of them hold cells that drive only scan-in pins.
+- **Cells and chains.** Top-14n holds 61,245 placed cells of its own, 15,999
+  of them hold cells that drive only scan-in pins, the same as top-14 after
+  its hold stage (``scripts/cell_origin.tcl`` on the final database).
 - **Views.** The timing models' arcs leave out the derates, clock-to-output
   arcs are the late ones, and the models' input margins leave out the
   partition's own derate (above). Only R0 has been built. The memory has no
   layout, and its Liberty is typical only, derated 10% at every corner
   instead.
 - **Hand-off on the current databases.** ``make handoff`` ran at c3eded0
-  with its inputs pointed at face-9b and top-14n (``build/handoff_14n``;
-  every file of both manifests written or copied). The figures in the
-  sections above were read from the earlier hand-off of face-7 and top-9 and
-  have not yet been read again from it.
+  with its inputs pointed at face-9b and top-14n (``build/handoff_14n``,
+  every file of both manifests written or copied), and the views, clock
+  figures and reference registers above are read from it. Its partition
+  Liberty files predate the slew limit on each input pin (f698e7c), so the
+  hand-off must run again before release.
