@@ -255,9 +255,9 @@ channel between columns         8.832 um   columns stand a whole number of spine
                                            partition has pins on its north and south
                                            edges only (at most 12 um allowed)
 edge band                       1.08 um    four rows' height between each link pin
-                                (1.104 um  and its partition's edge; no cells (the
-                                east and   link ports have no top buffers)
-                                west)
+                                (1.104 um  and its partition's edge; the middle two
+                                east and   rows hold the link port buffers
+                                west)      (links stage, below)
 spine                           77.76 um   288 rows, for the bus wires and the grid
                                            port's write buffer below
 spine rows, clear of partitions 1.08 um    four rows above and below
@@ -334,11 +334,28 @@ Port buffers and the grid port cluster
 Every spine port has a buffer of its own. After global placement each buffer
 is moved to the row point nearest its pin and the placement is legalized, so
 the port's outside driver sees only a short wire. The buffers stand at the
-spine's ends. The link ports have none: each link net runs about 1 um straight
-from its die pin to its partition's pin, whose own port buffer meets the port
-limits (BUFx2 driver, 5 fF load), and the flow keeps the 3,096 link nets from
-every buffering and repair. The edge strips that held link buffers until top-11
-are gone (``runs/top_flow_rework.rst``).
+spine's ends.
+
+The link ports got no top buffer from top-12 to top-16, on the reasoning that
+each link net runs about 1 um straight to a partition pin whose own port
+buffer meets the port limits. Sign-off's electrical check counts the
+partition as logic and asks for a buffer at every port that switches, so
+3,096 link ports failed it on top-14n. The flow now adds them after routing,
+in a stage of its own (``links.tcl``), because the edge band already has room
+for two rows:
+
+- Two rows in each band over each partition's width, the row on the die edge
+  and the row beside the partition left empty for the wires. Taps at both
+  ends and every 24.948 um, as in the spine.
+- One ``BUFx2_ASAP7_75t_L`` a port at the free place nearest its partition
+  pin, alternately in the two rows (at most 5 sites away on top-17). The
+  buffers and their nets are kept from later repair.
+- The bands' supply is described in Dovecote-HXE power grid, section Top
+  level.
+
+The ECO stage routes the buffers' 6,192 nets with its other changes. Top-17 is
+the first top with them and was not yet routed to the end (run record "Top-17:
+link port buffers on top-14's route").
 
 ``grid_wr_ready`` and ``grid_rd_req_ready`` drive the hold enables of their
 output registers in the same cycle, with about 200 ps for 269 loads. Every cell

@@ -92,9 +92,17 @@ partitions' west edges, which keeps the partitions' spine pins clear of
 them. V6 cuts stand 0.08 um apart, because the kit's deck wants 45 nm between
 cuts and the stock array leaves 34 nm.
 
-The link ports connect straight to the partitions' pins, and the die edge is
-four rows from the partitions with no rows there, so the spine is the only
-place with standard cells in the top.
+The link port buffers stand in two rows in each edge band, between the die
+edge and a partition (Dovecote-HXE floorplan, section Port buffers and the
+grid port cluster). Their three rails carry VDD on the outer two and VSS in
+the middle. pdngen stacks the middle rail up to every VSS M9 strap, two cuts
+wide at the M8-M9 cut pitch, but put almost no stack on the VDD rails: the
+outer one runs under the link pins (M5, 0.3 um deep) and the inner one
+0.27 um from the partition's blockage. The VDD rails are therefore joined by
+an M3 strap under each VDD M9 strap, with an M2-M3 via on each rail, and the
+strap is stacked up to M9 in the band's middle with the same vias as the VSS
+stacks. The six bands have 140 VDD and 144 VSS stacks (top-17's links stage).
+No drop analysis covers them yet.
 
 Partition
 ---------

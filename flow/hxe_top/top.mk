@@ -131,9 +131,15 @@ $(TOP_BUILD)/6_route.spef: $(TOP_BUILD)/6_route.odb $(call stamps,$(TOP_FLOW)/ex
 	$(TOP_ENV) EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/6_extract.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/6_extract.log; exit 1; }
 
+# LINK PORT BUFFERS
+# A buffer at every link port, in two rows between the die edge and the partition, with their supply.
+$(TOP_BUILD)/6_1_links.odb: $(TOP_BUILD)/6_route.odb $(call stamps,$(TOP_FLOW)/links.tcl)
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/links.tcl > $(TOP_BUILD)/logs/6_1_links.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_1_links.log; exit 1; }
+
 # ECO
-# Repairs what extraction shows on the routed database, or passes it on unchanged.
-$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(call stamps,$(TOP_FLOW)/eco.tcl) \
+# Routes the link port buffers' nets and repairs what extraction shows on the routed database.
+$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/6_1_links.odb $(TOP_BUILD)/6_route.spef $(call stamps,$(TOP_FLOW)/eco.tcl) \
     $(call stamps,$(TOP_FLOW)/func.sdc) $(HXE_FACE_VIEWS)/hxe_face_slow.lib $(HXE_FACE_VIEWS)/hxe_face_fast.lib
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/7_eco.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/7_eco.log; exit 1; }
