@@ -1,6 +1,6 @@
 source $::env(HXE_TOP_FLOW)/libraries.tcl
 set build $::env(TOP_RESULTS)
-read_db $build/6_route.odb
+read_db $build/6_1_links.odb
 source $platform/setRC.tcl
 # The SDC comes after the parasitics, so that the port budgets' reference register is chosen on them.
 proc load_parasitics {spef} {
@@ -39,9 +39,9 @@ proc violations {} {
 }
 
 # CHECK
-# The routed database passes unchanged when its extracted timing is clean in the flow's own view, or
-# with TOP_ECO_REPAIR=0, which sends the misses to sign-off as they are. It also passes unchanged while
-# the route has violations left, since the ECO's detailed_route would then run the whole route again.
+# The routed database passes with only its unrouted nets routed (the link port buffers' nets, from
+# links.tcl) when its extracted timing is clean in the flow's own view, or with TOP_ECO_REPAIR=0, which
+# sends the misses to sign-off as they are. It also passes so while the route has violations left.
 set repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : 1}]
 set drc_report $build/reports/6_route_drc.rpt
 if {![file exists $drc_report]} {
@@ -55,18 +55,139 @@ puts "ECO $route_violations routing violations left"
 if {$route_violations} { set repair 0 }
 report_checks -path_delay min -group_path_count 10 -format end -corner fast
 report_checks -path_delay max -group_path_count 10 -format end -corner slow
+set block [ord::get_db_block]
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+set unrouted [unrouted_nets]
+puts "ECO [llength $unrouted] nets without wires"
 if {![violations] || !$repair} {
+  set rounds 0
+  if {[llength $unrouted]} { set rounds 1 }
+} else {
+  set rounds 2
+}
+
+# ROUTE
+# Routes the nets that have lost their wires. detailed_route can stop on DRT-1231 (a pin with no access
+# point) at a cell beside a new one, on a net that was not touched (top-14's ECO, at a write buffer
+# register's SI pin). The nets of every cell within 1 um of a new or moved cell therefore lose their wires
+# as well, and on DRT-1231 those of the named pin's cell and its neighbours do, and the route runs again,
+# at most three times.
+set log_file $build/logs/7_eco.log
+proc neighbour_nets {boxes halo} {
+  set block [ord::get_db_block]
+  set bins [dict create]
+  set grid 10000
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $grid}],[expr {[$box yMin] / $grid}]" $inst
+  }
+  set names [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {($x0 - $halo) / $grid - 1}]} {$bx <= ($x1 + $halo) / $grid} {incr bx} {
+      for {set by [expr {($y0 - $halo) / $grid - 1}]} {$by <= ($y1 + $halo) / $grid} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} continue
+        foreach other [dict get $bins "$bx,$by"] {
+          set ob [$other getBBox]
+          if {[$ob xMax] < $x0 - $halo || [$ob xMin] > $x1 + $halo
+              || [$ob yMax] < $y0 - $halo || [$ob yMin] > $y1 + $halo} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set names [$net getName] 1 }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+proc unroute {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+# Nets changed in an earlier stage (links.tcl) are not known to this session's incremental global
+# route, so each is taken off one pin and put back, which marks it for routing.
+proc mark_changed {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set keep_net [$net isDoNotTouch]
+    set keep_inst [$inst isDoNotTouch]
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch $keep_net
+    $inst setDoNotTouch $keep_inst
+  }
+}
+proc route_changed {report} {
+  global log_file
+  for {set try 1} {1} {incr try} {
+    global_route -end_incremental
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} return
+    if {![string match *1231* $message] || $try == 3} { error $message }
+    set file [open $log_file]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set name [lindex $pins end]
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { error "DRT-1231 named no pin: $message" }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} { error "DRT-1231 at $name, an instance not found" }
+    set box [$inst getBBox]
+    global_route -start_incremental
+    set nets [neighbour_nets [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] 2000]
+    puts "ECO DRT-1231 at $name: [unroute $nets] nets beside it routed again (try [expr {$try + 1}])"
+  }
+}
+
+if {$rounds == 0} {
   write_db $build/7_final.odb
   write_def $build/7_final.def
   exit
+}
+if {!$repair || ![violations]} {
+  # Only the unrouted nets, and those of their cells' neighbours.
+  set boxes {}
+  foreach name $unrouted {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {![[[$iterm getInst] getMaster] isBlock]} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+  global_route -start_incremental
+  mark_changed $unrouted
+  puts "ECO [unroute [neighbour_nets $boxes 1000]] nets beside the unrouted ones lose their wires"
+  route_changed $build/reports/7_eco_drc_1.rpt
+  write_db $build/7_eco_1.odb
+  set rounds 0
 }
 
 # REPAIR
 # Fillers come out so that new cells can land; only the nets whose pins change are routed again. A round
 # repairs, routes the changed nets, extracts again and checks once more, since an ECO's reroute can move a
 # path it did not touch: on face-9 one scan hop went from 8.2 ps to -2.6 ps of hold that way.
-set block [ord::get_db_block]
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
   puts "ECO round $round"
   set pins [dict create]
   foreach net [$block getNets] {
@@ -78,8 +199,10 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 
   # HOLD PINS
-  # Read before any change, on the extracted parasitics. As in hold.tcl, each short pin gets one cell beside
-  # it, sized by the hold asked for, where its setup slack covers the cell's delay at SS with 5 ps to spare.
+  # Read before any change, on the extracted parasitics. As in hold.tcl, each violating pin gets one cell
+  # beside it, sized to reach 5 ps of hold, where its setup slack covers the cell's delay at SS with 5 ps to
+  # spare. Pins that meet hold by less than 5 ps are left alone: on top-17 they drew 35 of the 39 cells in
+  # the grid port's write buffer, where both ECO routes so far stopped on DRT-1231 at a register's SI pin.
   set margin 5.0
   set cells {{8 BUFx2_ASAP7_75t_L 22} {20 HB1xp67_ASAP7_75t_L 30} {1000 HB4xp67_ASAP7_75t_L 60}}
   set short [dict create]
@@ -97,6 +220,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   set hold_pins {}
   dict for {name slack} $short {
+    if {$slack >= 0} continue
     set need [expr {$margin - $slack}]
     set setup [get_property [get_pins $name] slack_max]
     foreach entry $cells {
@@ -107,11 +231,17 @@ for {set round 1} {$round <= 2} {incr round} {
       puts [format "ECO skipped %s: hold %.1f ps, setup %.1f ps" $name $slack $setup]
       continue
     }
-    lappend hold_pins [list [sta::sta_to_db_pin [get_pins $name]] $cell_name]
+    set db_pin [sta::sta_to_db_pin [get_pins $name]]
+    if {[$db_pin getNet] ne "NULL" && [[$db_pin getNet] isDoNotTouch]} {
+      puts [format "ECO skipped %s: hold %.1f ps on a link net, which keeps its port buffer alone" $name $slack]
+      continue
+    }
+    lappend hold_pins [list $db_pin $cell_name]
   }
 
   remove_fillers
   global_route -start_incremental
+  mark_changed $unrouted
   repair_design
   repair_timing -setup -setup_margin 5
   set added 0
@@ -153,15 +283,25 @@ for {set round 1} {$round <= 2} {incr round} {
       dict set changed $name 1
     }
   }
-  foreach name [dict keys $changed] {
-    set net [$block findNet $name]
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]
+        || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  puts "ECO [dict size $changed] nets to route again"
-  global_route -end_incremental
-  detailed_route -output_drc $build/reports/7_eco_drc_$round.rpt -verbose 1
+  foreach name $unrouted {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {![[[$iterm getInst] getMaster] isBlock]} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+  set unrouted {}
+  set count [unroute [concat [dict keys $changed] [neighbour_nets $boxes 1000]]]
+  puts "ECO [dict size $changed] nets changed; $count nets lose their wires with their neighbours'"
+  route_changed $build/reports/7_eco_drc_$round.rpt
 
   write_db $build/7_eco_$round.odb
   file delete $build/7_eco_$round.spef
