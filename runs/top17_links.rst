@@ -100,7 +100,32 @@ Two changes went into ``eco.tcl`` after this try:
 
 - Hold cells go only on violating pins, sized to reach 5 ps. Pins that meet hold by less are left
   to the next round. Both DRT-1231 stops were at write buffer SI pins, where the near-met pins drew
-  most of the grid port's hold cells, but that these cells caused the stops is not shown.
+  most of the grid port's hold cells, but that these cells caused the stops is not shown (the trial
+  below ended before the pass in which both stops came).
 - As before, a DRT-1231 stop is retried at most three times, with the wires of the named cell's
   neighbours (2 um) removed. Each retry costs a whole route from pass 0 (about 1.5 to 2 hours on
   this top), so an ECO route that stops once does not finish within one working session.
+
+Trial with hold cells on violating pins only
+--------------------------------------------
+
+A trial in ``build/top17x`` ran the ECO stage as now committed, but with the route held to two
+passes (``-droute_end_iter 1 -drc_report_iter_step 1``) so that the report of where the
+violations lie is written, on 13 threads. Hold cells went on the 199 violating pins only::
+
+    ECO 199 hold cells
+    ECO 1034 nets changed; 8339 nets lose their wires with their neighbours'
+
+========================= ============ ============ ==============================
+pass                      first try    trial        minutes (trial)
+========================= ============ ============ ==============================
+0                         19,513       17,200       42.7
+1                         1,814        1,621        43.8
+========================= ============ ============ ==============================
+
+Every one of the 1,621 violations after the second pass lies in the spine (874 on M2, 343 on M3,
+156 on M4), 165 of them west of x = 60 um in the grid port and 1,456 east of it. None lies in the
+edge bands, so the link port buffers and their 6,192 nets route there without a violation after
+two passes, with the bands' supply shapes in place. The spine's count after two passes is below
+top-14's own route at that point (3,241), which went on to zero. The trial stopped by design after
+its second pass and is not a database of the flow.
