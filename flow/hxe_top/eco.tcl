@@ -1,6 +1,27 @@
 source $::env(HXE_TOP_FLOW)/libraries.tcl
 set build $::env(TOP_RESULTS)
-read_db $build/6_1_links.odb
+# STAGES
+# Each round of the ECO is a make stage of its own, so that a stopped run starts again from the last round
+# that ended: a round's detailed route takes about three hours on this top (top-17), however few nets it
+# reroutes. ECO_ROUND 1 routes the link nets and repairs from the routed database (7_eco_1.odb), 2 repairs
+# again from the first round's database and parasitics (7_eco_2.odb), and fill fills the second round's
+# database (7_final.odb). Each writes its database and, for a round, its extracted parasitics.
+set stage $::env(ECO_ROUND)
+if {$stage ni {1 2 fill}} {
+  puts "ECO unknown ECO_ROUND $stage"
+  exit 1
+}
+set log_file $build/logs/7_eco_$stage.log
+if {$stage eq "fill"} {
+  read_db $build/7_eco_2.odb
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  check_placement
+  global_connect
+  write_db $build/7_final.odb
+  write_def $build/7_final.def
+  exit
+}
+read_db [expr {$stage == 1 ? "$build/6_1_links.odb" : "$build/7_eco_1.odb"}]
 source $platform/setRC.tcl
 # The SDC comes after the parasitics, so that the port budgets' reference register is chosen on them.
 proc load_parasitics {spef} {
@@ -12,7 +33,7 @@ proc load_parasitics {spef} {
   unset_case_analysis [get_ports scan_en]
   set_propagated_clock [all_clocks]
 }
-load_parasitics $build/6_route.spef
+load_parasitics [expr {$stage == 1 ? "$build/6_route.spef" : "$build/7_eco_1.spef"}]
 
 # A round's parasitics come from a session of their own on the database that the round wrote, since
 # extraction in this session drops the router's patches from the database (seen on face-9's ECO).
@@ -43,7 +64,7 @@ proc violations {} {
 # links.tcl) when its extracted timing is clean in the flow's own view, or with TOP_ECO_REPAIR=0, which
 # sends the misses to sign-off as they are. It also passes so while the route has violations left.
 set repair [expr {[info exists ::env(TOP_ECO_REPAIR)] ? $::env(TOP_ECO_REPAIR) : 1}]
-set drc_report $build/reports/6_route_drc.rpt
+set drc_report [expr {$stage == 1 ? "$build/reports/6_route_drc.rpt" : "$build/reports/7_eco_drc_1.rpt"}]
 if {![file exists $drc_report]} {
   puts "ECO no route report at $drc_report"
   exit 1
@@ -67,12 +88,7 @@ proc unrouted_nets {} {
 }
 set unrouted [unrouted_nets]
 puts "ECO [llength $unrouted] nets without wires"
-if {![violations] || !$repair} {
-  set rounds 0
-  if {[llength $unrouted]} { set rounds 1 }
-} else {
-  set rounds 2
-}
+set repair [expr {$repair && [violations]}]
 
 # ROUTE
 # Routes the nets that have lost their wires. detailed_route can stop on DRT-1231 (a pin with no access
@@ -80,7 +96,6 @@ if {![violations] || !$repair} {
 # register's SI pin). The nets of every cell within 1 um of a new or moved cell therefore lose their wires
 # as well, and on DRT-1231 those of the named pin's cell and its neighbours do, and the route runs again,
 # at most three times.
-set log_file $build/logs/7_eco.log
 proc neighbour_nets {boxes halo} {
   set block [ord::get_db_block]
   set bins [dict create]
@@ -124,21 +139,32 @@ proc unroute {names} {
   return $count
 }
 # Nets changed in an earlier stage (links.tcl) are not known to this session's incremental global
-# route, so each is taken off one pin and put back, which marks it for routing.
+# route. Taking each off one pin and putting it back did not mark them: on top-17 the incremental route
+# reported none of them, and the 3,096 nets between the link port buffers and the partitions' pins, which
+# had no guides of their own, stayed without wires through the first round, while the port nets beside them
+# were routed on top-14's guides. A net made inside the incremental window is routed, so each net is made
+# again under its own name, with its pins and its don't-touch mark.
 proc mark_changed {names} {
   set block [ord::get_db_block]
   foreach name $names {
     set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] 0]
-    set inst [$iterm getInst]
     set keep_net [$net isDoNotTouch]
-    set keep_inst [$inst isDoNotTouch]
     $net setDoNotTouch 0
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $net setDoNotTouch $keep_net
-    $inst setDoNotTouch $keep_inst
+    set fresh [odb::dbNet_create $block ${name}__eco_remade]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set keep_inst [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $fresh
+      $inst setDoNotTouch $keep_inst
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    $fresh setDoNotTouch $keep_net
   }
 }
 proc route_changed {report} {
@@ -161,12 +187,28 @@ proc route_changed {report} {
   }
 }
 
-if {$rounds == 0} {
-  write_db $build/7_final.odb
-  write_def $build/7_final.def
+# A round's database and parasitics, the latter from a session of their own unless nothing changed. A
+# round that leaves a net of two pins or more without wires fails, with its database written to be read.
+proc finish_round {changed} {
+  global build stage
+  write_db $build/7_eco_$stage.odb
+  file delete $build/7_eco_$stage.spef
+  set left [unrouted_nets]
+  if {[llength $left]} {
+    puts "ECO [llength $left] nets without wires after the round's route, the first [lindex $left 0]"
+    exit 1
+  }
+  if {$changed} {
+    extract_round $build/7_eco_$stage.odb $build/7_eco_$stage.spef
+    load_parasitics $build/7_eco_$stage.spef
+    violations
+  } else {
+    file copy [expr {$stage == 1 ? "$build/6_route.spef" : "$build/7_eco_1.spef"}] $build/7_eco_$stage.spef
+  }
   exit
 }
-if {!$repair || ![violations]} {
+if {!$repair && ![llength $unrouted]} { finish_round 0 }
+if {!$repair} {
   # Only the unrouted nets, and those of their cells' neighbours.
   set boxes {}
   foreach name $unrouted {
@@ -178,16 +220,16 @@ if {!$repair || ![violations]} {
   global_route -start_incremental
   mark_changed $unrouted
   puts "ECO [unroute [neighbour_nets $boxes 1000]] nets beside the unrouted ones lose their wires"
-  route_changed $build/reports/7_eco_drc_1.rpt
-  write_db $build/7_eco_1.odb
-  set rounds 0
+  route_changed $build/reports/7_eco_drc_$stage.rpt
+  finish_round 1
 }
 
 # REPAIR
 # Fillers come out so that new cells can land; only the nets whose pins change are routed again. A round
-# repairs, routes the changed nets, extracts again and checks once more, since an ECO's reroute can move a
-# path it did not touch: on face-9 one scan hop went from 8.2 ps to -2.6 ps of hold that way.
-for {set round 1} {$round <= $rounds} {incr round} {
+# repairs, routes the changed nets and extracts again, and the next round checks once more, since an
+# ECO's reroute can move a path it did not touch: on face-9 one scan hop went from 8.2 ps to -2.6 ps of
+# hold that way.
+foreach round [list $stage] {
   puts "ECO round $round"
   set pins [dict create]
   foreach net [$block getNets] {
@@ -302,18 +344,5 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set count [unroute [concat [dict keys $changed] [neighbour_nets $boxes 1000]]]
   puts "ECO [dict size $changed] nets changed; $count nets lose their wires with their neighbours'"
   route_changed $build/reports/7_eco_drc_$round.rpt
-
-  write_db $build/7_eco_$round.odb
-  file delete $build/7_eco_$round.spef
-  extract_round $build/7_eco_$round.odb $build/7_eco_$round.spef
-  load_parasitics $build/7_eco_$round.spef
-  if {![violations]} break
+  finish_round 1
 }
-
-# FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement
-global_connect
-
-write_db $build/7_final.odb
-write_def $build/7_final.def

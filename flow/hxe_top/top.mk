@@ -138,11 +138,23 @@ $(TOP_BUILD)/6_1_links.odb: $(TOP_BUILD)/6_route.odb $(call stamps,$(TOP_FLOW)/l
 	  || { tail -20 $(TOP_BUILD)/logs/6_1_links.log; exit 1; }
 
 # ECO
-# Routes the link port buffers' nets and repairs what extraction shows on the routed database.
-$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/6_1_links.odb $(TOP_BUILD)/6_route.spef $(call stamps,$(TOP_FLOW)/eco.tcl) \
-    $(call stamps,$(TOP_FLOW)/func.sdc) $(HXE_FACE_VIEWS)/hxe_face_slow.lib $(HXE_FACE_VIEWS)/hxe_face_fast.lib
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/7_eco.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/7_eco.log; exit 1; }
+# Routes the link port buffers' nets and repairs what extraction shows on the routed database, in two
+# rounds and a fill, each a stage of its own (eco.tcl gives the reason). A round writes its parasitics
+# beside its database.
+TOP_ECO_INPUTS := $(call stamps,$(TOP_FLOW)/eco.tcl) $(call stamps,$(TOP_FLOW)/extract.tcl) \
+  $(call stamps,$(TOP_FLOW)/func.sdc) $(HXE_FACE_VIEWS)/hxe_face_slow.lib $(HXE_FACE_VIEWS)/hxe_face_fast.lib
+
+$(TOP_BUILD)/7_eco_1.odb: $(TOP_BUILD)/6_1_links.odb $(TOP_BUILD)/6_route.spef $(TOP_ECO_INPUTS)
+	$(TOP_ENV) ECO_ROUND=1 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/7_eco_1.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/7_eco_1.log; exit 1; }
+
+$(TOP_BUILD)/7_eco_2.odb: $(TOP_BUILD)/7_eco_1.odb $(TOP_ECO_INPUTS)
+	$(TOP_ENV) ECO_ROUND=2 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/7_eco_2.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/7_eco_2.log; exit 1; }
+
+$(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/7_eco_2.odb $(call stamps,$(TOP_FLOW)/eco.tcl)
+	$(TOP_ENV) ECO_ROUND=fill $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/logs/7_eco_fill.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/7_eco_fill.log; exit 1; }
 
 # FINAL VIEWS
 # The final netlist leaves out taps and fillers, which have no function.
