@@ -430,8 +430,12 @@ top-14n.
 - **Top port buffers.** The link ports connect straight to the partitions'
   pins since the edge strips were removed, and sign-off's electrical check
   asks a buffer at every port that switches: 3,096 ports fail it on top-14n.
-  The top needs its link port buffers back, in a floorplan with room for
-  them beside the pins.
+  The flow now places a BUFx2 at each link port in the 1.08 um band
+  between the die edge and each partition (``links.tcl``) and routes them in
+  the ECO stage. On top-17 the ECO's first round left the 3,096 nets from
+  those buffers to the partitions' pins unrouted, and its second round has not
+  run to the end (run record "Top-17: link port buffers on top-14's route"),
+  so the outline, pins and views above are still top-14n's, without them.
 - **Top routing, DRC and LVS.** Top-14 is routed with no router violation,
   and on top-14n sign-off's routing and drc checks pass (drc on the 320 of
   1,598 windows that it drew) and its LVS traces no short.

@@ -125,7 +125,103 @@ pass                      first try    trial        minutes (trial)
 
 Every one of the 1,621 violations after the second pass lies in the spine (874 on M2, 343 on M3,
 156 on M4), 165 of them west of x = 60 um in the grid port and 1,456 east of it. None lies in the
-edge bands, so the link port buffers and their 6,192 nets route there without a violation after
-two passes, with the bands' supply shapes in place. The spine's count after two passes is below
+edge bands. That was read, at the time, as the link nets routing there without a violation after
+two passes. It was wrong for half of them: the ECO run below shows that the 3,096 nets between the
+buffers and the partitions' pins were never routed, so they could have no violation. The spine's count after two passes is below
 top-14's own route at that point (3,241), which went on to zero. The trial stopped by design after
 its second pass and is not a database of the flow.
+
+ECO stage, second run: first round routed, link nets left open
+--------------------------------------------------------------
+
+The ECO stage as at 183817f ran from ``6_1_links.odb`` on 13 threads. Its first round repaired and
+routed as the trial did, and this time the route ran to the end (``build/top17/logs/7_eco_run3.log``)::
+
+    ECO 6192 nets without wires
+    ECO setup 8.4 ps, hold -16.9 ps, 182 slew and 0 capacitance violations
+    ECO round 1
+    [INFO RSZ-0038] Inserted 168 buffers in 112 nets.
+    ECO 199 hold cells
+    ECO 1034 nets changed; 8339 nets lose their wires with their neighbours'
+
+========================= ============ ==========
+pass                      violations   minutes
+========================= ============ ==========
+0                         17,200       36.2
+1                         1,621        40.0
+2                         986          24.2
+3                         42           20.6
+4 (guides tiles)          15           21.9
+5 (guides tiles)          13           10.6
+6 (guides tiles)          13           8.2
+7 (stubborn tiles)        0            17.4
+========================= ============ ==========
+
+The route took 2 h 59 min and ended with no violation (``reports/7_eco_drc_1.rpt`` empty). The
+round wrote ``7_eco_1.odb``, and its extraction in a session of its own read, in the flow's view
+(the partitions' early arcs at 0.86)::
+
+    ECO setup 4.6 ps, hold -4.3 ps, 38 slew and 0 capacitance violations
+
+An OpenROAD session of ours on ``7_eco_1.odb`` and its SPEF with ``func.sdc`` showed where they lie:
+
+- hold at FF: 37 endpoints, 34 of them ``u_merge.tap_data[0][*]`` and ``tap_tag[0][*]`` (worst
+  -4.32 ps at ``tap_data[0][235]``), the same family that the round's 199 hold cells were sized
+  for. The cells were sized on placement to reach +5 ps and came out up to 9 ps short once routed.
+  The others are two SI pins (-1.39 ps and -0.22 ps) and ``u_exchange_ctrl.bist_done_face[2]``
+  (-1.37 ps);
+- slew at SS: 38 pins over 320 ps, the worst 393.7 ps at ``u_face_xn/scan_in[1]``, then a corner
+  queue register's D pin (354.5 ps) and partition inputs of ``u_face_zp`` and ``u_face_zn``
+  (343.1 ps and less); the rest are 0.3 to 23 ps over;
+- setup: met, +4.6 ps at SS.
+
+The second round then began on the same session and found 37 hold pins and 14 slew nets to repair.
+It was stopped by hand 30 minutes in, since its route could not end before this session stopped.
+Its restart as a stage of its own (below), reading ``7_eco_1.odb``, began with::
+
+    ECO 3096 nets without wires
+
+The link nets that were never routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net of two pins or more without wires in ``7_eco_1.odb`` is a net between a link port buffer
+and its partition's pin (``link_xn_rx_data_0_port_buffer_net`` from the buffer's Y to
+``u_face_xn/rx_data[0]``, ``link_xn_tx_data_0_port_buffer_net`` from ``u_face_xn/tx_data[0]`` to
+the buffer's A, and so on), 3,096 of them, none with a global route guide. The port nets beside
+them, from the die pin to the buffer, have wires. The ECO stage took each link net off one pin and put
+it back inside the incremental global route's window, to mark it for routing. A trial on
+``7_eco_1.odb`` with three of the nets (``/tmp`` scripts of ours, not committed) shows that this
+marks nothing::
+
+    [INFO GRT-0009] rerouting 0 nets.
+
+while making each net again under its own name inside the window, with its pins and its
+don't-touch mark, does::
+
+    [INFO GRT-0009] rerouting 3 nets.
+    after link_xn_rx_data_0_port_buffer_net guides 5 dnt 1 terms 2
+
+So the port nets were routed on the guides that top-14's route had left on them (the port's net
+kept its name, and the buffer lies inside its old guides), and the new nets had no guides, which
+the detailed router takes as nothing to route. The route's clean report says nothing of nets it did
+not route. The hold cells' and repair buffers' nets were made inside the window and have guides
+(23,600 nets named ``eco_hold_1_*``, ``net*`` or ``*split*`` checked, none without).
+
+Changes
+~~~~~~~
+
+- ``eco.tcl`` makes every net that it must route from an earlier stage again inside the window
+  (``mark_changed``), as in the trial.
+- A round that leaves a net of two pins or more without wires now fails after writing its database.
+  The test is the stage's own count of nets without wires, which read 3,096 on ``7_eco_1.odb``
+  when the second round started (``ECO 3096 nets without wires``).
+- The two rounds and the fill are make stages of their own (``7_eco_1.odb``, ``7_eco_2.odb``,
+  ``7_final.odb``, ``ECO_ROUND`` 1, 2 and fill), since each round's route takes about three hours
+  here however few nets it reroutes, and a stopped run now starts again from the last round that
+  ended. The fill stage ran once on a copy of ``7_eco_1.odb`` and placed 927,562 fillers.
+
+Top-17 goes on from its first round with ``make -o build/top17/7_eco_1.odb``: its second round
+makes and routes the 3,096 link nets and repairs the 37 hold pins and 38 slew pins above. On a clean
+build the first round routes the link nets itself, so a clean build's ``7_eco_1.odb`` is not
+top-17's. The second round was started at 8 threads on the committed stages and could not end
+before this session stopped.
