@@ -224,4 +224,6 @@ Top-17 goes on from its first round with ``make -o build/top17/7_eco_1.odb``: it
 makes and routes the 3,096 link nets and repairs the 37 hold pins and 38 slew pins above. On a clean
 build the first round routes the link nets itself, so a clean build's ``7_eco_1.odb`` is not
 top-17's. The second round was started at 8 threads on the committed stages and could not end
-before this session stopped.
+before this session stopped. Its router read 569,701 guides where the first round's read 552,323,
+about five more for each of the 3,096 link nets, and ``Number of nets`` rose from 69,858 to 69,911
+with the round's 37 hold cells and 16 repair buffers. That the link nets then route was not seen.
