@@ -413,8 +413,11 @@ the kit's 320 ps (f698e7c). The partition's Liberty files in
 ``build/handoff_14n`` were copied before that change and hold only the
 library default, which OpenSTA does not apply at a macro's pins, so take them
 from ``build/face9/views`` until ``make handoff`` runs again. The margins at
-the partition's inputs still leave out the partition's own 5% derate, which
-flat at FF in shift reads as -0.7 ps into ``u_face_zn/bist_request``. The
+the partition's inputs left out the partition's own 5% derate, which flat at
+FF in shift reads as -0.7 ps into ``u_face_zn/bist_request``; the flow's
+views now add it to each input check (8.4 to 15.9 ps at FF, 13.6 to 27.1 ps
+at SS, run record "Flat timing against the partition's timing view"), and
+no top has yet been built on them. The
 chip must therefore sign off flat, with both levels' netlists and
 parasitics, and use the models only for early timing.
 

@@ -93,7 +93,41 @@ Hold at the partitions' inputs in shift
 Flat at FF in shift, ``u_exchange_ctrl.bist_start`` into ``u_face_zn/bist_request`` reads -0.7 ps.
 The view's hold and setup checks at the partition's inputs are the largest margins over its paths,
 also with the derates set aside, so the 5% on the partition's own clock and data paths is missing
-from them. This has not been corrected in the view or the SDCs; the flat check is the stand-in.
+from them.
+
+``views.tcl`` now adds it. After writing the model, the view's session puts every input at the clock
+port's edge and reads each input pin's worst slack, for setup and hold and for each edge, once with
+the partition's derates and once without them (``unset_timing_derate``). Slack moves one for one with
+a check's margin, so each setup and hold table of that pin and edge is moved by the difference. The
+session fails if any table finds no difference to take, or if the derates make a pin easier by more
+than 0.5 ps. On face-9b's final database (views written to ``build/face9m/views``, LEF, netlist and
+SDC equal to face-9b's own)::
+
+    MARGIN fast setup_rising: 1664 checks, 8.4 to 15.6 ps, mean 10.5 ps
+    MARGIN fast hold_rising: 1664 checks, 8.6 to 15.9 ps, mean 10.7 ps
+    MARGIN typical setup_rising: 1664 checks, 10.3 to 19.6 ps, mean 13.1 ps
+    MARGIN typical hold_rising: 1664 checks, 10.5 to 19.9 ps, mean 13.4 ps
+    MARGIN slow setup_rising: 1664 checks, 13.6 to 26.8 ps, mean 17.6 ps
+    MARGIN slow hold_rising: 1664 checks, 14.0 to 27.1 ps, mean 18.0 ps
+
+The same per-pin slack differences, read before with one path search per pin and edge instead of the
+pins' slack properties, agree within 0.001 ps. ``bist_start``'s hold check at FF, for instance, goes
+from 138.3 to 148.6 ps.
+
+A probe (``scripts/top_view_probe.tcl``, outside the flow and sign-off) on top-17's first ECO round (``7_eco_1.odb`` with its SPEF,
+``func.sdc`` with ``scan_en`` free, as the ECO times it) read, with face-9b's views and then with the
+new ones:
+
+============================= ======================= =======================
+at FF, hold                   face-9b's views         with the input margins
+============================= ======================= =======================
+worst slack                   -4.32 ps, 37 endpoints  -5.44 ps, 42 endpoints
+partition inputs below 5 ps   2, worst +4.09 ps       13, worst -5.44 ps
+============================= ======================= =======================
+
+Setup at SS is unchanged (+4.59 ps, no partition input within 5 ps). Top-17 was built on face-9b's
+views as they were, so its ECO does not see these 13 inputs; a top built on the new views repairs
+them. The flat check stays as the judge of the views.
 
 What the corrections did at the top
 -----------------------------------
