@@ -227,3 +227,66 @@ top-17's. The second round was started at 8 threads on the committed stages and 
 before this session stopped. Its router read 569,701 guides where the first round's read 552,323,
 about five more for each of the 3,096 link nets, and ``Number of nets`` rose from 69,858 to 69,911
 with the round's 37 hold cells and 16 repair buffers. That the link nets then route was not seen.
+
+ECO second round: link nets routed
+----------------------------------
+
+The second round ran as its own stage from ``7_eco_1.odb`` and its SPEF on 13 threads, with the
+flow as at 2819e7b (``make TOP_BUILD=build/top17 TOP_THREADS=13
+HXE_FACE_VIEWS=build/face9/views -o ... -o build/top17/7_eco_1.odb build/top17/7_final.odb``,
+log ``build/top17/logs/7_eco_2.log``)::
+
+    ECO 3096 nets without wires
+    ECO setup 4.6 ps, hold -4.3 ps, 38 slew and 0 capacitance violations
+    ECO round 2
+    [INFO RSZ-0038] Inserted 16 buffers in 14 nets.
+    ECO 37 hold cells
+    ECO 188 nets changed; 4853 nets lose their wires with their neighbours'
+
+The round's ``repair_design`` counted 14 slew nets where the extracted view had counted 38 pins:
+it warns ``EST-0027 no estimated parasitics. Using wire load models.``, so it judges slew without the
+routed wires that the view reads from the SPEF. The router read 569,701 guides, and its route ended with no violation after seven
+passes in 2 h 16 min (``reports/7_eco_drc_2.rpt`` empty):
+
+========================= ============ ==========
+pass                      violations   minutes
+========================= ============ ==========
+0                         5,023        34.9
+1                         552          43.1
+2                         417          20.5
+3                         9            18.2
+4 (guides tiles)          4            3.7
+5 (guides tiles)          4            4.5
+6 (stubborn tiles)        0            11.1
+========================= ============ ==========
+
+The round's check that no net of two pins or more is left without wires passed, so the 3,096 link
+nets are routed. Its extraction then read, in the flow's view::
+
+    ECO setup 9.1 ps, hold -2.3 ps, 1 slew and 0 capacitance violations
+
+The fill stage placed 927,421 fillers (``7_final.odb``), and ``make top-final top-gds`` wrote the
+final database, netlist, SPEF and GDS (``build/top17/final``).
+
+Where the misses lie (an OpenROAD session of ours on ``7_eco_2.odb`` and its SPEF with
+``func.sdc`` and face-9b's views, as the ECO times it):
+
+- hold at FF: 28 endpoints, every one a ``u_merge.tap_data[0][*]`` or ``tap_tag[0][*]`` D pin fed
+  from a partition's ``sum_data`` output, from -2.33 ps (``tap_data[0][382]``) to -0.02 ps. None of
+  them was among the round's 37 hold pins: before the round each met hold by 0.02 to 1 ps (0.29 ps
+  at ``tap_data[0][382]``, 0.35 and 0.59 ps at the next two), and the round's reroute took up to
+  2.7 ps off their data paths. The round left pins under 5 ps alone, which was meant for the write
+  buffer's SI pins;
+- slew at SS: one pin, ``_55573_/A`` at 323.9 ps against 320 ps, after the round's repair had
+  brought 14 nets to the limit itself with no margin;
+- setup: met, +9.1 ps at SS.
+
+Two changes to ``eco.tcl`` follow from this, for the next build; top-17 has not run with them:
+
+- every pin under 5 ps of hold gets its cell, except scan-in pins that meet hold, which stay alone
+  as before;
+- the round's ``repair_design`` works to a 5% slew and capacitance margin, as ``hold.tcl`` does.
+
+The second change does not reach the cause of the slew miss: the ECO's ``repair_design`` still
+judges slew on wire load models rather than on the extracted wires, and a pin that only the SPEF
+shows over the limit is still left. That weakness stands.

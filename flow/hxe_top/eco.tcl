@@ -241,10 +241,13 @@ foreach round [list $stage] {
   }
 
   # HOLD PINS
-  # Read before any change, on the extracted parasitics. As in hold.tcl, each violating pin gets one cell
-  # beside it, sized to reach 5 ps of hold, where its setup slack covers the cell's delay at SS with 5 ps to
-  # spare. Pins that meet hold by less than 5 ps are left alone: on top-17 they drew 35 of the 39 cells in
-  # the grid port's write buffer, where both ECO routes so far stopped on DRT-1231 at a register's SI pin.
+  # Read before any change, on the extracted parasitics. As in hold.tcl, each pin under 5 ps of hold gets
+  # one cell beside it, sized to reach 5 ps, where its setup slack covers the cell's delay at SS with 5 ps to
+  # spare. Scan-in pins that meet hold by less than 5 ps are left alone: on top-17 they drew 35 of the 39
+  # cells in the grid port's write buffer, where both ECO routes that stopped did so on DRT-1231 at a
+  # register's SI pin. Other pins that meet hold by less get their cell: top-17's second round left 28
+  # merge tap D pins from -2.3 to -0.02 ps, every one of which had met hold by 0.02 to 1 ps before that
+  # round's reroute (0.29 ps before, -2.33 ps after, at u_merge.tap_data[0][382]).
   set margin 5.0
   set cells {{8 BUFx2_ASAP7_75t_L 22} {20 HB1xp67_ASAP7_75t_L 30} {1000 HB4xp67_ASAP7_75t_L 60}}
   set short [dict create]
@@ -262,7 +265,7 @@ foreach round [list $stage] {
   }
   set hold_pins {}
   dict for {name slack} $short {
-    if {$slack >= 0} continue
+    if {$slack >= 0 && [regexp {/SI$} $name]} continue
     set need [expr {$margin - $slack}]
     set setup [get_property [get_pins $name] slack_max]
     foreach entry $cells {
@@ -284,7 +287,9 @@ foreach round [list $stage] {
   remove_fillers
   global_route -start_incremental
   mark_changed $unrouted
-  repair_design
+  # With a 5% margin, as hold.tcl: top-17's second round repaired 14 slew nets to the limit and left one
+  # pin 3.9 ps over it (_55573_/A, 323.9 ps at SS) once routed and extracted.
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 5
   set added 0
   foreach entry $hold_pins {
