@@ -10,12 +10,14 @@ and for checks that descend into the partitions.
 
 The engine is not signed off (see Open items below). The partition is signed
 off as run face-9b. Figures in these notes come from run face-9b (partition)
-and run top-14n (top) unless a line names another source. Top-14n is top-14's
-route taken through the ECO stage without repair, because top-14's own ECO
-stage stopped in its reroute. ``make handoff`` ran at c3eded0 on the final
-databases of both runs (``build/face9/final`` and ``build/top14n/final``) and
-wrote the views, the mode SDCs and the top's clock figures into
-``build/handoff_14n``.
+and run top-17 (top) unless a line names another source; top-17 is top-14's
+route with a port buffer at every link port and two ECO rounds. ``make
+handoff`` ran on the final databases of both runs (``build/face9/final`` and
+``build/top17/final``) with the partition's timing models as the flow now
+writes them (``views.tcl`` at 591d4ed, on face-9b's database, in
+``build/face9m/views``), and wrote the views, the mode SDCs and the top's
+clock figures into ``build/handoff_17``. Top-17 itself was built on face-9b's
+earlier models, whose input checks leave out the partition's derate.
 
 Hand-off views
 --------------
@@ -60,8 +62,9 @@ The outline is 463.104 x 330.48 um (153,047 um2), from the floorplan of run
 top-14, which is the flow's default from commit cac9a56 on. Signal pins are
 0.3 um deep on the die edge. The partition is 147.744 x 125.28 um, with its
 link pins on the north edge and its spine pins on the south edge, both on M5.
-The pin places below are read from top-14's floorplan database, and top-14n's
-abstract in the hand-off has the same pins, layers and spans.
+The pin places below are read from top-14's floorplan database. The pin
+sections of top-17's abstract in ``build/handoff_17`` are the same, line for
+line, as those of top-14n's in ``build/handoff_14n``.
 
 ====== ======== ===================================================== ======= ===================
 edge   layer    ports                                                 pins    span (um)
@@ -108,7 +111,7 @@ where it is odd.
 
 Our drop analyses take the bump points as ideal sources, so the package and
 bump drop is the chip's. At 1.25 times P_peak (below) the block draws about
-307 mA at 0.7 V, or about 11 mA a bump on average.
+310 mA at 0.7 V, or about 11 mA a bump on average.
 
 Clocks
 ------
@@ -117,8 +120,8 @@ Clocks
 clock in ``shift``. Each clock's insertion delay below is the arrival of its
 rising edge at the registers, from the clock pin, with the parasitics of the
 final routing and the 5% derates, written by the top's view sessions of the
-hand-off (``build/handoff_14n/logs/hxe_top_views_CORNER.log``, top-14n with
-face-9b's models). The mean is over the top's own registers. It is the point
+hand-off (``build/handoff_17/logs/hxe_top_views_CORNER.log``, top-17 with
+face-9b's models from ``build/face9m/views``). The mean is over the top's own registers. It is the point
 that every port budget counts from, so the chip's tree must drive the block's
 clock pin that much ahead of the edge at its own registers.
 
@@ -128,24 +131,24 @@ on the east edge (M6) and runs at 10 ns. Both run at 5.0 ns in ``shift``.
 ====== ====== ======================== ===========
 clock  corner all registers (ps)       mean (ps)
 ====== ====== ======================== ===========
-clk    SS     491.4 to 639.7           555.9
-clk    TT     385.7 to 504.5           438.9
-clk    FF     315.3 to 435.9           374.9
-pclk   SS     45.0 to 55.2             50.1
-pclk   TT     35.2 to 43.5             39.4
-pclk   FF     29.9 to 37.1             33.5
+clk    SS     490.3 to 636.1           556.1
+clk    TT     385.4 to 507.4           439.1
+clk    FF     315.2 to 438.3           375.1
+pclk   SS     45.0 to 55.1             50.1
+pclk   TT     35.2 to 43.4             39.3
+pclk   FF     29.9 to 37.0             33.5
 ====== ====== ======================== ===========
 
 The ``clk`` range includes the partitions' registers, which are reached
-through the partitions' clock pins (285 to 345 ps at SS) and their own trees
-(226 to 295 ps in the partition's SS model). At SS the earliest register is
-one of the top's own and the latest is inside ``u_face_yp``. At TT and FF the
-earliest is inside ``u_face_xn`` and the latest is in the grid port's write
-buffer.
+through the partitions' clock pins (up to 340.9 ps at SS) and their own trees
+(up to 295.2 ps in the partition's SS model). At SS the earliest register is
+one of the top's own and the latest is inside ``u_face_yp``. On top-14n, at TT
+and FF, the earliest was inside ``u_face_xn`` and the latest in the grid
+port's write buffer; top-17 has top-14's tree.
 
 Note that the top's timing models do not give these figures. Their
-``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` are 517.3 and
-328.1 ps (rise, SS). The minimum is the earliest top register without the
+``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk`` are 516.2 and
+324.7 ps (rise, SS). The minimum is the earliest top register without the
 derate and the maximum the latest partition pin without the derate, with the
 partitions' own trees left out. A tool that balances the block by these
 attributes (for example by the mean of the two maxima, 350 ps) will clock it
@@ -184,18 +187,19 @@ interface have the same budget.
 Each budget counts from one register of its clock, the one nearest the mean
 arrival at SS and FF together. The hand-off's mode SDCs name it in every
 ``set_input_delay`` and ``set_output_delay`` with ``-reference_pin``. On
-top-14n these are:
+top-17 these are:
 
 ====== ====== ======================================================
 mode   clock  reference register
 ====== ====== ======================================================
-func   clk    ``u_grid_port.g_skid[1].entry_value[232]$_DFF_P_``
-shift  clk    ``u_dispatch.tap_data[0][539]$_DFF_P_``
+func   clk    ``u_corner_queue.east_data[226]$_DFF_P_``
+shift  clk    ``u_dispatch.tap_data[0][479]$_DFF_P_``
 both   pclk   ``u_apb_regs.u_status_sync.q[5]$_SDFF_PN0_``
 ====== ====== ======================================================
 
-At SS the ``func`` reference is clocked 521.1 ps after the clock pin at the
-earliest and 590.8 ps at the latest, around the mean of 555.9 ps.
+On top-14n, whose ``func`` reference was ``u_grid_port.g_skid[1].entry_value[232]``, it was
+clocked 521.1 ps after the clock pin at the earliest and 590.8 ps at the latest at SS,
+around the mean of 555.9 ps; top-17's reference has not been read so.
 
 The link budget assumes the PHY beside each port. The grid budget is the
 specification's 650 ps each way, for a port across the die. In ``shift`` the
@@ -287,12 +291,13 @@ cycles earlier. Chains 37 to 43 do not invert. ``make check-scan-top`` on
 top-14n, with face-9b's netlist in every partition, shifted all 44 chains in
 simulation with no mismatch (``build/checks_final14n/scan_top.log``).
 
-Shift timing is checked in the ``shift`` mode. Sign-off's timing of top-14n
-by face-9b's models reads +783.2 ps of setup at SS and -16.9 ps of hold at FF,
-on the same path from ``u_face_xp/sum_data[255]`` into ``u_merge.tap_data``
-as in ``func`` (Open items). Timed flat with both levels' netlists, setup is
-again +783.2 ps at SS and hold -0.7 ps at FF, into
-``u_face_zn/bist_request``.
+Shift timing is checked in the ``shift`` mode. Sign-off's timing of top-17
+by face-9b's models reads +784.5 ps of setup at SS and -2.3 ps of hold at FF,
+on the same merge tap paths from the partitions' ``sum_data`` outputs as in
+``func`` (Open items). With the models that carry the partition's derate in
+their input checks it reads -2.5 ps, into ``u_face_zn/bist_start``. Timed
+flat with both levels' netlists on top-14n, setup was +783.2 ps at SS and
+hold -0.7 ps at FF on that input.
 
 Capture has not been simulated, and no test patterns have been generated.
 
@@ -313,8 +318,8 @@ One command runs March C- on all 24 slab macros at once:
 The core drops a start while an exchange or a BIST runs and sets REJECTED in
 STATUS. A taken start clears DONE and FAIL. A core reset clears BIST_STATUS.
 The BIST leaves the macros' contents undefined, so it must not run inside an
-exchange. In gate simulation of top-14n's final netlist with face-9b's in
-every partition (``make check-bist``, ``build/checks_final14n/bist.log``),
+exchange. In gate simulation of top-17's final netlist with face-9b's in
+every partition (``make check-bist``, ``build/checks_final17/bist.log``),
 BIST_STATUS read 0x2 (done, no fail) 2,610 cycles after the command. With one
 cell of a face yn macro held at 1 in the SRAM model, it read 0x802, which is
 DONE and the yn FAIL bit. No other fault has been simulated on these
@@ -333,13 +338,13 @@ check-ir``) scales the window's activity to that peak, with each SRAM at
 ================================================== =========== ==========================
 figure                                             value       source
 ================================================== =========== ==========================
-whole block, peak window                           166.3 mW    sign-off, top-14n
+whole block, peak window                           166.6 mW    sign-off, top-17
 of which six partitions, 23.18 mW each             139.1 mW    sign-off, face-9b
-P_peak, whole block                                172.16 mW   check-ir, top-14n, face-9b
+P_peak, whole block                                173.60 mW   check-ir, top-17, face-9b
 streaming partition at P_peak                      36.46 mW    check-ir, face-9b
 idle partition, counted at the highest idle copy   15.17 mW    check-ir, face-9b
-spine at P_peak                                    38.56 mW    check-ir, top-14n
-1.25 x P_peak                                      215.2 mW
+spine at P_peak                                    40.00 mW    check-ir, top-17
+1.25 x P_peak                                      217.0 mW
 ================================================== =========== ==========================
 
 All power figures are estimates. They come from the typical corner at 0.7 V
@@ -363,7 +368,7 @@ What each view is good for
   on ``hxe_top`` and the partition's on each of the six instances with
   ``read_spef -path``.
 - **Mode SDCs.** Timing of the block alone, or flat. The reference register of
-  each budget was chosen at SS and FF together on top-14n's layout (Port
+  each budget was chosen at SS and FF together on top-17's layout (Port
   budgets above). The SDCs are the checkout's constraints as read on that
   layout, so a constraint changed since the run is already in them.
 - **Timing models.** Early chip timing and floorplanning, in ``func`` only.
@@ -409,10 +414,7 @@ check-view-early`` shows that every output's earliest arrival at every corner
 is at least that fraction of its arc. The partition's inputs had no slew
 limit in the model, so the top did not see 84 pins inside the partitions over
 320 ps at SS. Each input pin of the model in ``build/face9/views`` now carries
-the kit's 320 ps (f698e7c). The partition's Liberty files in
-``build/handoff_14n`` were copied before that change and hold only the
-library default, which OpenSTA does not apply at a macro's pins, so take them
-from ``build/face9/views`` until ``make handoff`` runs again. The margins at
+the kit's 320 ps (f698e7c). The partition's Liberty files in ``build/handoff_17`` carry it. The margins at
 the partition's inputs left out the partition's own 5% derate, which flat at
 FF in shift reads as -0.7 ps into ``u_face_zn/bist_request``; the flow's
 views now add it to each input check (8.4 to 15.9 ps at FF, 13.6 to 27.1 ps
@@ -426,46 +428,50 @@ Open items
 
 Each item below stands with its figure in ``signoff/pending`` or in the run
 records. The sections above and the items below are as of face-9b and
-top-14n.
+top-17, except where a line names top-14n.
 
 - **Partition.** Rebuilt on the current RTL and signed off (face-9b,
-  ``SIGNOFF PASS``), and its views are in ``build/hxe_face/views``.
-- **Top port buffers.** The link ports connect straight to the partitions'
-  pins since the edge strips were removed, and sign-off's electrical check
-  asks a buffer at every port that switches: 3,096 ports fail it on top-14n.
-  The flow now places a BUFx2 at each link port in the 1.08 um band
-  between the die edge and each partition (``links.tcl``) and routes them in
-  the ECO stage. On top-17 the ECO's first round left the 3,096 nets from
-  those buffers to the partitions' pins unrouted, and its second round has not
-  run to the end (run record "Top-17: link port buffers on top-14's route"),
-  so the outline, pins and views above are still top-14n's, without them.
-- **Top routing, DRC and LVS.** Top-14 is routed with no router violation,
-  and on top-14n sign-off's routing and drc checks pass (drc on the 320 of
-  1,598 windows that it drew) and its LVS traces no short.
-- **Top timing.** On top-14n with the partition derate: setup met at every
-  corner (+10.2 ps at SS), hold -16.9 ps at FF on 199 endpoints from the
-  partitions' outputs into the merge taps, and 98 pins over the 320 ps slew
-  limit at SS. Top-14's ECO stage stopped in its reroute (DRT-1231).
-- **Flat timing.** On top-14n with face-9b, after the reference fix: setup
-  +10.2 ps at SS, hold -8.1 ps at FF in ``func`` (partition outputs, now seen
-  by the top's own timing through the derate) and -0.7 ps in ``shift``
-  (a partition input, whose margin in the view leaves out the partition's
-  own derate), 182 pins over the slew limit at SS, 84 of them inside the
-  partitions (run record "Flat timing against the partition's timing view").
-- **IR drop.** Passes: 1.55% (VDD) and 1.37% (VSS) against 3% at 1.25 times
-  P_peak through both levels, and sign-off's 0.646% and 0.558% against the
-  top's 1.6% (top-14n with face-9b).
+  ``SIGNOFF PASS``). Its timing models were written again with the derate in
+  every input check (591d4ed, ``build/face9m/views``), which its sign-off
+  does not read; the hand-off carries these.
+- **Top port buffers.** Every link port has a ``BUFx2_ASAP7_75t_L`` in the
+  1.08 um band between the die edge and its partition (``links.tcl``), and
+  sign-off's port buffer item passes on top-17.
+- **Top routing, DRC and LVS.** Top-17 is routed with no router violation,
+  and sign-off's routing and LVS checks pass on it. Its drc check has not
+  run to the end (run record "Top-17: link port buffers on top-14's
+  route"); on top-14n, without the bands, it passed on the 320 of 1,598
+  windows that it drew.
+- **Top timing.** On top-17 with the partition derate: setup met at every
+  corner (+9.1 ps at SS), hold -2.3 ps at FF on 28 merge tap pins fed from
+  the partitions' ``sum_data`` outputs, and one pin 3.9 ps over the 320 ps
+  slew limit at SS. With the partition models that carry the derate in
+  their input checks, hold reads -2.5 ps on 30 endpoints.
+- **Flat timing.** On top-17 with face-9b: setup +9.1 ps at SS, hold
+  -1.3 ps at FF in ``func`` into the partition register
+  ``u_face_zn/copy_valid``, +1.8 ps in ``shift``, and two pins over the slew
+  limit at SS, one inside ``u_face_zp`` (``make check-flat-timing``, run
+  record "Own checks"). On top-14n it had read -8.1 ps, -0.7 ps and 182
+  pins (run record "Flat timing against the partition's timing view").
+- **IR drop.** Sign-off's ir check passes on top-17 (VDD 0.646%, VSS
+  0.875% against the top's 1.6% at window power). At 1.25 times P_peak
+  through both levels VDD is 1.55% and VSS 4.45% against 3%: the top's
+  worst VSS point, 28.7 mV, is in the link buffers' band on the north edge
+  of ``u_face_yp``, 25.0 mV of it below M7, in the band's own rails and
+  stacks (``make check-ir`` on top-17).
 - **Cells and chains.** Top-14n holds 61,245 placed cells of its own, 15,999
   of them hold cells that drive only scan-in pins, the same as top-14 after
-  its hold stage (``scripts/cell_origin.tcl`` on the final database).
+  its hold stage (``scripts/cell_origin.tcl`` on the final database); top-17
+  holds 64,761 without taps and fillers, not counted by origin.
 - **Views.** The timing models' arcs leave out the derates, clock-to-output
-  arcs are the late ones, and the models' input margins leave out the
-  partition's own derate (above). Only R0 has been built. The memory has no
+  arcs are the late ones; the partition's input checks now carry its
+  derate, the top's do not. Only R0 has been built. The memory has no
   layout, and its Liberty is typical only, derated 10% at every corner
   instead.
-- **Hand-off on the current databases.** ``make handoff`` ran at c3eded0
-  with its inputs pointed at face-9b and top-14n (``build/handoff_14n``,
-  every file of both manifests written or copied), and the views, clock
-  figures and reference registers above are read from it. Its partition
-  Liberty files predate the slew limit on each input pin (f698e7c), so the
-  hand-off must run again before release.
+- **Hand-off on the current databases.** ``make handoff`` ran with its
+  inputs pointed at face-9b (with the models of ``build/face9m/views``) and
+  top-17 (``build/handoff_17``). The manifests give face-9b's commit
+  (c3eded0) for its copied files, although its timing models were written
+  at 591d4ed, and 2819e7b for top-17's, whose earlier stages were built on
+  older flows (run record "Top-17: link port buffers on top-14's route").
+

@@ -102,7 +102,7 @@ outer one runs under the link pins (M5, 0.3 um deep) and the inner one
 an M3 strap under each VDD M9 strap, with an M2-M3 via on each rail, and the
 strap is stacked up to M9 in the band's middle with the same vias as the VSS
 stacks. The six bands have 140 VDD and 144 VSS stacks (top-17's links stage).
-No drop analysis covers them yet.
+On top-17 the bands fail the drop target on VSS (below).
 
 Partition
 ---------
@@ -335,35 +335,41 @@ that stage, not of a final database.
 On the final databases
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The whole check ran again on the final databases of face-9b (the signed-off
-partition) and top-14n (top-14 routed with no router violation, through the
-ECO stage unchanged), at e6f9609 (``build/checks_final14n``), and sign-off's
-power and ir checks ran on top-14n (``build/signoff/top14n_pir``). At 1.25
-times P_peak (P_peak 36.46 mW a streaming partition, 172.16 mW the top):
+The whole check ran on the final databases of face-9b (the signed-off
+partition) and top-17 (top-14's route with the link port buffers in their
+bands and two ECO rounds), on the checkout at 995e235
+(``build/checks_final17``), and sign-off's power and ir checks ran on top-17
+(``build/signoff/top17_pir``). At 1.25 times P_peak (P_peak 36.46 mW a
+streaming partition, 173.60 mW the top):
 
-===== ============== ================= ================== ====================
-rail  top            partition         sum (limit 3%)     sign-off, window
-===== ============== ================= ================== ====================
-VDD   8.28 mV, 1.18% 2.54 mV, 0.36%    10.82 mV, 1.55%    0.646% of 1.6%
-VSS   7.18 mV, 1.03% 2.41 mV, 0.34%    9.59 mV, 1.37%     0.558% of 1.6%
-===== ============== ================= ================== ====================
+===== =============== ================= ================== ====================
+rail  top             partition         sum (limit 3%)     sign-off, window
+===== =============== ================= ================== ====================
+VDD   8.28 mV, 1.18%  2.54 mV, 0.36%    10.82 mV, 1.55%    0.646% of 1.6%
+VSS   28.71 mV, 4.10% 2.41 mV, 0.34%    31.12 mV, 4.45%    0.875% of 1.6%
+===== =============== ================= ================== ====================
 
-Both rails keep 1.45 and 1.63 points of the 3%, and sign-off's top figure at
-the window's 166.3 mW keeps more than half of its 1.6%; the estimate of 0.75%
-above was close. The worst top points are the pins of ``u_face_zn`` (VDD,
-8.28 mV, of which 3.24 mV along the partition's M7 pins and 2.47 mV along
-M9) and of ``u_face_yp`` (VSS). The worst spine cell within 5.4 um of a
-partition's spine edge, where the streams cross, reads 4.63 mV (VDD) and
-4.59 mV (VSS). The split, the P_peak derivation, the bump table and the drop
-maps are in the run record "Static IR drop at 1.25 times peak power", which
-``scripts/ir_report.py`` writes from these two runs.
+VDD keeps 1.45 points of the 3%, as on top-14n. VSS misses it: the top's
+worst VSS point is in the link buffers' band on the north edge of
+``u_face_yp``, near x = 245 um, and 25.0 of its 28.7 mV are below M7, in the
+band's own rails and stacks; the drop map shows one hot spot there. On
+top-14n, without the bands, the same check read VSS 7.18 mV (1.03%) at the
+top and 1.37% in sum. Sign-off's ir check at the window's 166.6 mW passes,
+with its VSS worst point at a link buffer of the same band
+(``link_yp_rx_data_156_port_buffer``, 0.875%). Why that spot is fed so
+poorly has not been found. The worst VDD point is the pins of ``u_face_zn``
+(8.28 mV, of which 3.24 mV along the partition's M7 pins and 2.47 mV along
+M9). The split, the P_peak derivation, the bump table and the drop maps are
+in the run record "Static IR drop at 1.25 times peak power", which
+``scripts/ir_report.py`` writes from these runs and top-14n's.
 
 Not done yet
 ------------
 
-- Top-14's own final database (after its ECO stage) has not been solved;
-  its ECO adds hold and repair buffers and changes no supply wire.
-- Sign-off's drc check passes on top-14n's GDS with this grid, on the 320 of
-  1,598 windows that it drew; the other windows have not been checked.
+- The VSS drop in the link buffers' band above fails the 3% target, and the
+  bands' supply has not been changed for it.
+- Sign-off's drc check passed on top-14n's GDS with this grid, on the 320 of
+  1,598 windows that it drew; on top-17, with the bands, it had not ended
+  when this was written.
 - Only the typical corner at 0.7 V was analysed, and the SRAMs are their
   abstract with a fixed 3.5 mW.

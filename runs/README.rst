@@ -38,7 +38,7 @@ top-13b  shift hold stage   +1.3       0         -39.0     328       none   119,
 top-14   global route       +10.4      0         -23.9     0         none   119,501    not read
 top-15   hold stage         -6.3       -67.2     +10.0     0         none   not read   53,483
 top-16   hold stage         -11.7      -175.4    +10.0     0         none   not read   54,074
-top-17   ECO round 1        +4.6       0         -4.3      not read  0      not read   not read
+top-17   routed, GDS        +9.1       0         -2.3      0         0      153,047    64,761
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -182,13 +182,15 @@ top-17   ECO round 1        +4.6       0         -4.3      not read  0      not 
   the SDCs' partition derate, through the hold stage on 4 threads. Not
   routed. See ``top14_route.rst``.
 - top-17: top-14's route with a link port buffer at every link port in two
-  rows of each edge band (``links.tcl``), through the ECO stage's first
-  round. Slack and hold are the flow's reading after that round (partition
-  derate included), and the DRC column the router's count at the round's end.
-  The round left the 3,096 nets between the link buffers and the partitions'
-  pins without wires, which its clean route report did not show. The second
-  round, now a stage of its own that makes and routes them, was started and
-  could not end within the session. See ``top17_links.rst``.
+  rows of each edge band (``links.tcl``), through both ECO rounds, the fill,
+  the final views and the GDS. The first round (flow at 183817f) left the
+  3,096 nets between the link buffers and the partitions' pins without
+  wires, which its clean route report did not show; the second (2819e7b)
+  made and routed them with no router violation. Slack, hold and DRC are
+  sign-off's (timing group; the router's count), area the die's, cells the
+  top's own without taps or fillers (``make check-slvt``). Sign-off's layout,
+  LVS, power and ir groups pass; it misses hold by 2.3 ps on 28 merge tap
+  pins and slew by 3.9 ps on one pin. See ``top17_links.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

@@ -22,6 +22,37 @@ check-utilization   face database           53%, window 51 to 55%             52
 check-channels      top database            at most 12 um                     6.00 um         PASS
 =================== ======================= ================================= =============== ========
 
+On face-9b's final database and top-17's (top-14's route with the link port buffers and two ECO
+rounds), on the checkout at 995e235, in ``build/checks_final17``
+(``make -f scripts/checks.mk CHECKS=build/checks_final17 CHECK_FACE_ODB=build/face9/final/final.odb
+CHECK_TOP_ODB=build/top17/final/final.odb FLAT_TOP_FINAL=build/top17/final
+FLAT_FACE_VIEWS=build/face9/views ...``); the partition-only checks were not run again, since
+face-9b has not changed:
+
+=================== ================================= ============================== ========
+target              limit                             figure                         result
+=================== ================================= ============================== ========
+check-slvt          SLVT at most 32% of cells         face 1.15%, top 3.96%          PASS
+check-channels      at most 12 um                     8.88 um                        PASS
+check-ir            3% per rail at 1.25 x peak        VDD 1.55%, VSS 4.45%           FAIL
+check-bist          March C- on 24 macros, a planted  0x2, and 0x802 with the fault  PASS
+                    fault reported
+check-scan-top      every chain shifts exactly        top: 44 chains, 10,905 flops,  PASS
+                                                      0 mismatches
+check-xprop         no control output X or Z after    RTL, face-9b and top-17        PASS
+                    reset                             netlists, 17 outputs
+check-flat-timing   no negative slack, no slew or     hold -1.3 ps (FF func), 2      FAIL
+                    load violation                    slew pins at SS
+=================== ================================= ============================== ========
+
+``check-ir`` fails on VSS in the link buffers' band on the north edge of ``u_face_yp`` (run record
+"Static IR drop at 1.25 times peak power"). Flat timing reads setup +9.1 ps at SS, hold -1.3 ps at
+FF in ``func`` from ``u_dispatch.dsp_copy_valid[5]`` into the partition register
+``u_face_zn/copy_valid`` (a partition input, whose check in the models that top-17 was built on
+leaves out the partition's derate), +1.8 ps at FF in ``shift``, and two pins over the slew limit at
+SS: ``_55573_/A`` (323.9 ps, as sign-off reads) and ``u_face_zp/hold4994/A`` inside a partition
+(320.2 ps).
+
 On face-9b's final database (the signed-off partition) and top-14n's (top-14's route through the
 ECO stage unchanged), with the scripts at e6f9609 or later, in ``build/checks_face9`` and
 ``build/checks_final14n``:

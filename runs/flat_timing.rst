@@ -152,3 +152,21 @@ the partition, and still counted 98 violators: OpenSTA applied the library's
 partitions' pins, the same as flat timing. ``views.tcl`` now writes the pin attribute too, and
 face-9b's views were written again with it (LEF, netlist and SDC unchanged). Neither top-14's ECO
 nor sign-off has run on these views yet.
+
+On top-17
+---------
+
+``make check-flat-timing`` on top-17's final netlist and SPEF with face-9b's netlist and SPEF in
+every partition (``build/checks_final17/flat_timing``, checkout at 995e235)::
+
+    slow     func          9.1          0.0       23.9          0.0      2      0  FAIL 2 slew and 0 capacitance violations at slow func
+    fast     func        116.6          0.0       -1.3         -1.3      0      0  FAIL negative slack at fast func
+    fast     shift       890.7          0.0        1.8          0.0      0      0  PASS
+
+(setup and hold WNS and TNS in ps, then slew and capacitance violators; typical and the slow
+``shift`` row as in ``runs/checks.rst``). The one hold miss runs from ``u_dispatch.dsp_copy_valid[5]``
+into ``u_face_zn/copy_valid``, a partition input; the two ECO rounds of top-17 had the models without
+the input checks' derate. The merge tap paths that sign-off reads at -2.3 ps meet hold flat, since
+the SDCs' single early derate of 0.86 on the partitions' arcs is the more pessimistic of the two.
+The slew pins are ``_55573_/A`` (323.9 ps) and ``u_face_zp/hold4994/A`` (320.2 ps).
+

@@ -290,3 +290,49 @@ Two changes to ``eco.tcl`` follow from this, for the next build; top-17 has not 
 The second change does not reach the cause of the slew miss: the ECO's ``repair_design`` still
 judges slew on wire load models rather than on the extracted wires, and a pin that only the SPEF
 shows over the limit is still left. That weakness stands.
+
+Sign-off groups on the final database
+-------------------------------------
+
+Sign-off 1.6d ran in groups on ``build/top17/final`` with face-9b's views and GDS, on the checkout at
+995e235 (``signoff run signoff/hxe_top.toml -D build=build/top17 -D face=build/face9 --only GROUPS
+--out build/signoff/top17_NAME``), side by side on 15 cores. The function, logic and project groups
+(lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
+rebuilt, levels, goals, faults, record) did not run on top-17.
+
+============== ========= ======================================================================
+check          verdict   figure
+============== ========= ======================================================================
+placement      pass      legal; every cell within 12.42 um of a tap (at most 30)
+grid           pass      every supply pin on its net; VDD and VSS each in one piece and fed
+macros         pass      six partitions inside, on grid, no overlap, views agree with the LEF
+routing        pass      0 of 69,911 signal nets open, 0 shorts, 0 rule violations, none above M7
+antenna        n/a       the kit has no antenna rules
+lvs            pass      0 of 69,913 nets open, 0 shorts, every port labelled on its pin
+power          pass      166.6 mW in the workload window (TT), 100% of pins annotated
+ir             pass      VDD 0.646% (at ``u_face_zn``), VSS 0.875% at
+                         ``link_yp_rx_data_156_port_buffer`` (245.6, 329.9), against 1.6%
+corners        pass      11 of 11
+parasitics     pass      3 of 3
+clocks         pass      16 of 16; mean register arrival of clk 562.9 ps at SS, port skew 18.0 ps
+sdc            pass      23 of 23
+constrained    pass      19 of 19
+exceptions     pass      3 of 3
+slack          open      hold -2.3 ps at FF in func and shift, 28 of 26,874 endpoints; setup
+                         +9.1 ps at SS (func)
+electrical     open      one pin over the slew limit at SS in both modes, ``_55573_/A`` at
+                         323.9 ps; the port buffer item passes: every link port has its buffer
+============== ========= ======================================================================
+
+The first run of the layout group stopped its routing check's rules item when the system's
+out-of-memory killer took one of its OpenROAD tiles (11 GB, exit -9), while a trial partition build
+of ours ran beside it; the routing check ran again alone (``build/signoff/top17_route``) and passed,
+as listed. The VSS worst point of the ir check moved from a partition's pins on top-14n (0.558%) to a
+link port buffer in the north band of ``u_face_yp``: the bands' VSS reaches M9 only through the
+middle rail's stacks, which this is the first sign-off figure for.
+
+A second timing group with the partition views that carry the derate in their input checks
+(``build/face9m``, views written by ``views.tcl`` as at 591d4ed on face-9b's database) read hold
+-2.5 ps at FF on 30 endpoints, the worst from ``u_exchange_ctrl.bist_start`` into
+``u_face_zn/bist_start``, where flat timing had read -0.7 ps on top-14n; setup and slew as above.
+Top-17's ECO did not see those margins.

@@ -102,6 +102,12 @@ runs/hxe_top_routed.png: $(TOP_BUILD)/6_route.odb $(TOP_IMAGE_SCRIPTS)
 	$(TOP_ENV) IMAGE_STAGE=6_route $(TOP_OPENROAD) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/image_route.log 2>&1
 	$(PYTHON_EXE) scripts/layout_image.py $(TOP_BUILD)/images/6_route.boxes $@ "hxe_top 6_route.odb"
 
+runs/hxe_top_final.png: $(TOP_BUILD)/final/final.odb $(TOP_IMAGE_SCRIPTS)
+	@mkdir -p $(TOP_BUILD)/images
+	$(TOP_ENV) IMAGE_STAGE=final/final IMAGE_BOXES=$(TOP_BUILD)/images/final.boxes $(TOP_OPENROAD) $(TOP_FLOW)/image.tcl \
+	  > $(TOP_BUILD)/logs/image_final.log 2>&1
+	$(PYTHON_EXE) scripts/layout_image.py $(TOP_BUILD)/images/final.boxes $@ "hxe_top final.odb"
+
 top-image: runs/hxe_top_placed.png runs/hxe_top_routed.png
 
 # REPORTS
