@@ -356,8 +356,14 @@ band's own rails and stacks; the drop map shows one hot spot there. On
 top-14n, without the bands, the same check read VSS 7.18 mV (1.03%) at the
 top and 1.37% in sum. Sign-off's ir check at the window's 166.6 mW passes,
 with its VSS worst point at a link buffer of the same band
-(``link_yp_rx_data_156_port_buffer``, 0.875%). Why that spot is fed so
-poorly has not been found. The worst VDD point is the pins of ``u_face_zn``
+(``link_yp_rx_data_156_port_buffer``, 0.875%). In that band the VSS
+stacks reach M2 every 6.25 um, but no M1-M2 via joins the middle rail to them
+from x = 233.1 to 257.3 um (``scripts/supply_probe.tcl`` on the final database), so
+the rail's M1 carries the current of about 24 um of link buffers to the
+stacks at its ends. That stretch is the band's densest: 101 link buffers in
+its two rows and no tap cell, against one tap and about 33 buffers in each
+8 um beside it. That pdngen left the vias out for the buffers' pins there is
+likely but has not been shown. The worst VDD point is the pins of ``u_face_zn``
 (8.28 mV, of which 3.24 mV along the partition's M7 pins and 2.47 mV along
 M9). The split, the P_peak derivation, the bump table and the drop maps are
 in the run record "Static IR drop at 1.25 times peak power", which
