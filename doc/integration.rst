@@ -438,10 +438,9 @@ top-17, except where a line names top-14n.
   1.08 um band between the die edge and its partition (``links.tcl``), and
   sign-off's port buffer item passes on top-17.
 - **Top routing, DRC and LVS.** Top-17 is routed with no router violation,
-  and sign-off's routing and LVS checks pass on it. Its drc check has not
-  run to the end (run record "Top-17: link port buffers on top-14's
-  route"); on top-14n, without the bands, it passed on the 320 of 1,598
-  windows that it drew.
+  and sign-off's routing, LVS and drc checks pass on it, drc on the 320 of
+  1,598 windows that it draws (run record "Top-17: link port buffers on
+  top-14's route").
 - **Top timing.** On top-17 with the partition derate: setup met at every
   corner (+9.1 ps at SS), hold -2.3 ps at FF on 28 merge tap pins fed from
   the partitions' ``sum_data`` outputs, and one pin 3.9 ps over the 320 ps

@@ -374,8 +374,8 @@ Not done yet
 
 - The VSS drop in the link buffers' band above fails the 3% target, and the
   bands' supply has not been changed for it.
-- Sign-off's drc check passed on top-14n's GDS with this grid, on the 320 of
-  1,598 windows that it drew; on top-17, with the bands, it had not ended
-  when this was written.
+- Sign-off's drc check passes on top-17's GDS with this grid and the bands'
+  supply, on the 320 of 1,598 windows that it draws; the other windows have
+  not been checked, and which windows cover the bands was not read.
 - Only the typical corner at 0.7 V was analysed, and the SRAMs are their
   abstract with a fixed 3.5 mW.

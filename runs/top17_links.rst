@@ -296,7 +296,8 @@ Sign-off groups on the final database
 
 Sign-off 1.6d ran in groups on ``build/top17/final`` with face-9b's views and GDS, on the checkout at
 995e235 (``signoff run signoff/hxe_top.toml -D build=build/top17 -D face=build/face9 --only GROUPS
---out build/signoff/top17_NAME``), side by side on 15 cores. The function, logic and project groups
+--out build/signoff/top17_NAME``), side by side on 15 cores. Which of the drc check's windows
+cover the link buffers' bands was not read. The function, logic and project groups
 (lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
 rebuilt, levels, goals, faults, record) did not run on top-17.
 
@@ -309,6 +310,8 @@ macros         pass      six partitions inside, on grid, no overlap, views agree
 routing        pass      0 of 69,911 signal nets open, 0 shorts, 0 rule violations, none above M7
 antenna        n/a       the kit has no antenna rules
 lvs            pass      0 of 69,913 nets open, 0 shorts, every port labelled on its pin
+drc            pass      the GDS is the database's, and the deck finds nothing judged on the 320
+                         of 1,598 windows that it drew (109 minutes at ``-j 6``)
 power          pass      166.6 mW in the workload window (TT), 100% of pins annotated
 ir             pass      VDD 0.646% (at ``u_face_zn``), VSS 0.875% at
                          ``link_yp_rx_data_156_port_buffer`` (245.6, 329.9), against 1.6%
