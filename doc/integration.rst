@@ -461,7 +461,8 @@ top-17, except where a line names top-14n.
 - **Cells and chains.** Top-14n holds 61,245 placed cells of its own, 15,999
   of them hold cells that drive only scan-in pins, the same as top-14 after
   its hold stage (``scripts/cell_origin.tcl`` on the final database); top-17
-  holds 64,761 without taps and fillers, not counted by origin.
+  holds 64,761, 16,011 of them hold cells that drive only scan-in pins, 12 of
+  which its ECO rounds added.
 - **Views.** The timing models' arcs leave out the derates, clock-to-output
   arcs are the late ones; the partition's input checks now carry its
   derate, the top's do not. Only R0 has been built. The memory has no

@@ -13,16 +13,17 @@ set by_master {
 # Each name is given by exactly one stage of the flow, so an instance that matches none of these, or more
 # than one, stops the script.
 #   synthesis      Yosys: _123_, or the RTL name of a register (u_dispatch.word_q...)
-#   port_buffer    buffer_ports and insert_buffer in place.tcl
+#   port_buffer    buffer_ports and insert_buffer in place.tcl, and links.tcl's link port buffers
 #   repair_buffer  repair_design and repair_timing, and the placer's own timing-driven repair (place123)
 #   clock_tree     clock_tree_synthesis and the trunk, register delay and partition branches of cts.tcl
-#   hold           repair_timing -hold (cts_repair.tcl), hold.tcl, shift_hold.tcl and eco.tcl
+#   hold           repair_timing -hold (cts_repair.tcl), hold.tcl, shift_hold.tcl and eco.tcl (eco_hold_N, and
+#                  eco_hold_ROUND_N since the ECO runs in rounds)
 set by_name {
   synthesis     {^_\d+_$|^u_\w+\.|\$_}
-  port_buffer   {^(input|output)\d+$|^\w+_port_buffer\d+$}
+  port_buffer   {^(input|output)\d+$|^\w+_port_buffer\d+$|^link_\w+_port_buffer$}
   repair_buffer {^(place|wire|load_slew|rebuffer|split|clone|max_cap|fanout)\d+$}
   clock_tree    {^(clkbuf_|clkload|delaybuf_)|^clk_port_buffer$|^partition_trunk_\d+$|^register_clock_delay_\d+$|^leaf_delay_\d+$|^\w+_clock_\d+$}
-  hold          {^(hold\d+|hold_cell_\d+|shift_hold_\d+|eco_hold_\d+)$}
+  hold          {^(hold\d+|hold_cell_\d+|shift_hold_\d+|eco_hold_\d+|eco_hold_\d+_\d+)$}
 }
 
 proc origin {inst} {
