@@ -372,8 +372,11 @@ in the run record "Static IR drop at 1.25 times peak power", which
 Not done yet
 ------------
 
-- The VSS drop in the link buffers' band above fails the 3% target, and the
-  bands' supply has not been changed for it.
+- The VSS drop in the link buffers' band above fails the 3% target on
+  top-17. ``links.tcl`` now keeps a place free in both buffer rows beside each
+  VSS M9 strap, so that every stack within the buffers' span gets its M1-M2
+  via, and fails otherwise (run record "Top-17: link port buffers on top-14's
+  route"); no top has been built and solved with it.
 - Sign-off's drc check passes on top-17's GDS with this grid and the bands'
   supply, on the 320 of 1,598 windows that it draws; the other windows have
   not been checked, and which windows cover the bands was not read.

@@ -339,3 +339,34 @@ A second timing group with the partition views that carry the derate in their in
 -2.5 ps at FF on 30 endpoints, the worst from ``u_exchange_ctrl.bist_start`` into
 ``u_face_zn/bist_start``, where flat timing had read -0.7 ps on top-14n; setup and slew as above.
 Top-17's ECO did not see those margins.
+
+The bands' VSS rail without M1-M2 vias
+--------------------------------------
+
+``make check-ir`` on top-17 failed on VSS at a stretch of the north band of ``u_face_yp`` where no
+M1-M2 via joins the band's middle rail to its stacks (run record "Static IR drop at 1.25 times peak
+power"). ``flow/hxe_top/band_vias.tcl`` counts, for each band, the VSS stacks between its first and
+last link buffer that have no M1-M2 via within 0.5 um on the middle rail. On top-17's
+``6_1_links.odb`` (an OpenROAD session of ours that sources it)::
+
+    BAND u_face_zp 20 7
+    BAND u_face_zn 20 7
+    BAND u_face_yp 20 8
+    BAND u_face_yn 20 2
+    BAND u_face_xp 20 5
+    BAND u_face_xn 20 2
+
+(band, stacks, stacks without a via). pdngen joins the middle rail's M1 to M2 only where neither of
+the two buffer rows has a cell beside the rail. ``links.tcl`` now keeps five sites free in both rows
+beside each VSS M9 strap before it places the buffers, and fails when any counted stack is left
+without a via. Run again from top-17's ``6_route.odb`` in ``build/top18l`` (4 threads), the stage
+read::
+
+    LINK 144 places kept free under VSS straps
+    LINK 12 rows, 84 taps, 1548 input and 1548 output port buffers, 34 more than 5 sites from their pins
+
+and 0 of 20 stacks without a via in every band. A first version that counted every stack of a band
+still found the two stacks at each end of every band without a via, where no buffer stands and
+pdngen placed none although the rows are empty there; those stacks feed no cell and are left out of
+the count. Nothing after the links stage has run on this change, so its drop and its DRC are not
+known.

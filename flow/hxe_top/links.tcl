@@ -69,9 +69,6 @@ foreach inst [$block getInsts] {
   lappend strips [list [$inst getName] $x_low $x_high $rows]
 }
 
-# The buffers go on each partition's link pins in order along the edge, alternately in the two rows,
-# each as near the pin as a free place allows. A pin's net reaches one port, whose direction says
-# which side of the buffer the partition is on.
 proc free_at {used x width} {
   foreach span $used {
     lassign $span low high
@@ -79,6 +76,51 @@ proc free_at {used x width} {
   }
   return 1
 }
+
+# A free place in both rows under each VSS M9 strap, so that pdngen can join the middle rail's M1 to the
+# M2 that the strap's stack lands on (band_vias.tcl gives the reason). Five sites, the width of a BUFx2,
+# centred on the strap, or moved by up to four sites where a tap stands there: a first try with the
+# places centred and taps left where they stood still left 4 of each strip's 24 stacks without a via.
+set vss_straps {}
+foreach wire [[$block findNet VSS] getSWires] {
+  foreach box [$wire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+      lappend vss_straps [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set vss_straps [lsort -integer -unique $vss_straps]
+if {[llength $vss_straps] < 20} { error "only [llength $vss_straps] VSS M9 straps" }
+set reserved 0
+set free_width [expr {5 * $site_width}]
+for {set index 0} {$index < [llength $strips]} {incr index} {
+  lassign [lindex $strips $index] face x_low x_high rows
+  foreach x $vss_straps {
+    set centred [expr {(($x - $free_width / 2 - $x_low) / $site_width) * $site_width + $x_low}]
+    if {$centred < $x_low || $centred + $free_width > $x_high} continue
+    set found 0
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4} {
+      set low [expr {$centred + $shift * $site_width}]
+      if {$low < $x_low || $low + $free_width > $x_high} continue
+      if {[free_at [lindex $rows 0 1] $low $free_width] && [free_at [lindex $rows 1 1] $low $free_width]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} { error "$face: no free place beside the VSS strap at x [expr {$x / double($dbu)}] um" }
+    foreach choice {0 1} {
+      lassign [lindex $rows $choice] y used
+      lset rows $choice [list $y [concat $used [list [list $low [expr {$low + $free_width}]]]]]
+    }
+    incr reserved
+  }
+  lset strips $index [list $face $x_low $x_high $rows]
+}
+puts "LINK $reserved places kept free under VSS straps"
+
+# The buffers go on each partition's link pins in order along the edge, alternately in the two rows,
+# each as near the pin as a free place allows. A pin's net reaches one port, whose direction says
+# which side of the buffer the partition is on.
 set link_cells {}
 set link_nets {}
 set inputs 0
@@ -298,6 +340,14 @@ foreach strip $strips {
   puts "LINK $face strip: $count VSS stacks on its middle rail"
   if {$count < 20} { error "$face strip: $count VSS stacks on its middle rail" }
 }
+source [file join [file dirname [info script]] band_vias.tcl]
+set without 0
+foreach entry [band_stacks_without_v1] {
+  lassign $entry face count missing
+  puts "LINK $face strip: $missing of $count VSS stacks without an M1-M2 via within 0.5 um"
+  incr without $missing
+}
+if {$without} { error "$without VSS stacks in the strips without an M1-M2 via beside them" }
 global_connect
 foreach cell $link_cells {
   foreach pin {VDD VSS} {
