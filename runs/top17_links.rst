@@ -347,7 +347,7 @@ The bands' VSS rail without M1-M2 vias
 M1-M2 via joins the band's middle rail to its stacks (run record "Static IR drop at 1.25 times peak
 power"). ``flow/hxe_top/band_vias.tcl`` counts, for each band, the VSS stacks between its first and
 last link buffer that have no M1-M2 via within 0.5 um on the middle rail. On top-17's
-``6_1_links.odb`` (an OpenROAD session of ours that sources it)::
+``6_1_links.odb`` (an OpenROAD session of ours that sources it, not committed)::
 
     BAND u_face_zp 20 7
     BAND u_face_zn 20 7
