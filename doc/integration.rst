@@ -464,8 +464,11 @@ top-17, except where a line names top-14n.
   holds 64,761, 16,011 of them hold cells that drive only scan-in pins, 12 of
   which its ECO rounds added.
 - **Views.** The timing models' arcs leave out the derates, clock-to-output
-  arcs are the late ones; the partition's input checks now carry its
-  derate, the top's do not. Only R0 has been built. The memory has no
+  arcs are the late ones. The input checks of both levels' models carry
+  their level's derate (the top's from the change recorded in
+  ``runs/flat_timing.rst``, section The top's own input checks: 0.9 to
+  39.0 ps by pin and corner on top-17); the hand-off of top-17 in
+  ``build/handoff_17`` was written before it. Only R0 has been built. The memory has no
   layout, and its Liberty is typical only, derated 10% at every corner
   instead.
 - **Hand-off on the current databases.** ``make handoff`` ran with its

@@ -170,3 +170,39 @@ the input checks' derate. The merge tap paths that sign-off reads at -2.3 ps mee
 the SDCs' single early derate of 0.86 on the partitions' arcs is the more pessimistic of the two.
 The slew pins are ``_55573_/A`` (323.9 ps) and ``u_face_zp/hold4994/A`` (320.2 ps).
 
+
+The top's own input checks
+--------------------------
+
+The top's timing models had the same fault as the partition's before 591d4ed: ``write_timing_model``
+sets the derates aside, so each input's setup and hold check left out the 5% on the top's own
+buffers, wires and clock tree. ``flow/hxe_top/views.tcl`` now takes the same step as the
+partition's: after writing the model it puts every input at its clock port's edge (the APB ports,
+``presetn`` and ``scan_in[36]`` at ``pclk``'s, every other at ``clk``'s), reads each input pin's
+worst setup and hold slack for each edge with the derates and without them, and moves each setup
+and hold table of that pin and edge by the difference. Pins that no path reaches (``scan_en`` and
+``scan_mode`` under their case analysis) read infinite slack and move by 0. The session fails if a
+table finds no margin, if the count of tables moved differs from the count found, or if the derates
+make a pin easier by more than 0.5 ps.
+
+On top-17's final database and SPEF with the partition models of ``build/face9m/views``, one
+session a corner on 2 threads, into ``build/topviews_t`` (checkout at aa18891 with this change)::
+
+    MARGIN slow setup_rising: 3746 checks, 1.5 to 38.6 ps, mean 19.3 ps
+    MARGIN slow hold_rising: 3744 checks, 5.1 to 39.0 ps, mean 19.5 ps
+    MARGIN typical setup_rising: 3746 checks, 1.1 to 30.6 ps, mean 14.9 ps
+    MARGIN typical hold_rising: 3744 checks, 3.8 to 29.9 ps, mean 15.1 ps
+    MARGIN fast setup_rising: 3746 checks, 0.9 to 26.6 ps, mean 12.5 ps
+    MARGIN fast hold_rising: 3744 checks, 3.1 to 24.9 ps, mean 12.7 ps
+
+Against the hand-off's model of top-17 (``build/handoff_17``, written before the change), the FF
+model differs in 7,490 lines, every one a ``values`` line of a setup or hold table (1,874 input
+pins with a setup check, 1,872 with a hold check; ``rst_n`` and ``presetn`` have a setup check only,
+the max-delay from the reset ports). We ran the session once on a bad input: a copy of the top's
+flow whose ``func.sdc`` sets the early cell derate to 1.05 instead of 0.95, so that the derates make
+paths easier. It stopped with::
+
+    Error: grid_rd_data[0],setup_rising,rise is -3.372193000000152 ps easier with the derates
+
+No top sign-off or integration run has read the new models yet; the clock-to-output arcs of both
+levels' models still leave the derates out, as before.
