@@ -297,9 +297,9 @@ Sign-off groups on the final database
 Sign-off 1.6d ran in groups on ``build/top17/final`` with face-9b's views and GDS, on the checkout at
 995e235 (``signoff run signoff/hxe_top.toml -D build=build/top17 -D face=build/face9 --only GROUPS
 --out build/signoff/top17_NAME``), side by side on 15 cores. Which of the drc check's windows
-cover the link buffers' bands was not read. The function, logic and project groups
-(lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
-rebuilt, levels, goals, faults, record) did not run on top-17.
+cover the link buffers' bands was not read. The function, logic and project groups ran later, on
+the checkout at aa18891 (``--only function,logic,project -j 4 --out build/signoff/top17_flp``, 54
+minutes beside the release build); their rows are at the end of the table.
 
 ============== ========= ======================================================================
 check          verdict   figure
@@ -325,7 +325,27 @@ slack          open      hold -2.3 ps at FF in func and shift, 28 of 26,874 endp
                          +9.1 ps at SS (func)
 electrical     open      one pin over the slew limit at SS in both modes, ``_55573_/A`` at
                          323.9 ps; the port buffer item passes: every link port has its buffer
+lock           pass      2 of 2
+design         pass      14 of 14
+bench          pass      16 of 16 runs on the RTL
+coverage       pass      3 of 3
+mutants        pass      2 of 2
+gatesim        pass      24 of 24, on the synthesized and the final netlist
+size           pass      2 of 2; 38,163 cells after synthesis, the partitions' cells not counted
+equiv          pass      6 of 6, final netlist against the synthesized one
+rtl            pass      6 of 6, compared with ``scan_en`` = 0; scan outputs not compared
+structure      pass      7 of 7; 14 listed constant outputs, 26 listed unread inputs
+crossings      pass      7 of 7
+levels         pass      1 of 1, on face-9b's whole run
+goals          pass      1 of 1
+record         pass      7 of 7 figures within 2% of ``runs/signoff.csv``
+frozen         n/a       the configuration freezes nothing
+rebuilt        n/a       no view is listed
+faults         n/a       no project fault is listed for the top
 ============== ========= ======================================================================
+
+So every group of sign-off has now run on top-17's final database, in parts, and only slack and
+electrical fail; this is not a whole run, which would run the same checks in one invocation.
 
 The first run of the layout group stopped its routing check's rules item when the system's
 out-of-memory killer took one of its OpenROAD tiles (11 GB, exit -9), while a trial partition build
