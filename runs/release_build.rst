@@ -34,3 +34,57 @@ did::
 The rebuild equals face-9b and its models bit for bit: the synthesized netlist, the final DEF, the
 LEF and each corner's Liberty have the same MD5 sums as ``build/face9`` and ``build/face9m``
 (``md5sum`` on both folders), although face-9b's stages ran on other thread counts.
+
+Sign-off's whole run of the partition, on the clone at dbfcab8 with sign-off 1.6d, as ``make
+signoff`` runs it (``signoff run -j 6 signoff/hxe_face.toml --out build/signoff/hxe_face``, 66
+minutes beside the top's stages)::
+
+    SIGNOFF PASS hxe_face: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +150.7 ps at SS, hold +8.1 ps at FF, 23.18 mW in the workload window, 4,300 exchange
+cycles and 17,642 cells after synthesis, the figures of face-9b's run.
+
+Top (release-top)
+-----------------
+
+=========================== ============ ======= =============================================
+stage                       commit       threads wall time
+=========================== ============ ======= =============================================
+synthesis                   aa18891      4       4 minutes (to 18:56)
+floorplan, grid, scan flops dbfcab8      8       about 1 minute (to 19:47)
+placement                   dbfcab8      8       9 minutes
+clock tree, its repair      dbfcab8      8       13 minutes
+shift hold, global route    dbfcab8      8       8 minutes (to 20:17)
+hold stage                  dbfcab8      8       13 minutes (to 20:30)
+detailed route              dbfcab8      14      started 20:30
+=========================== ============ ======= =============================================
+
+(``make TOP_THREADS=8 TOP_ROUTE_THREADS=14 build/hxe_top/6_route.odb``; the Makefile pins the
+route at 11 threads, and this build gives it 14, the cores that the build leaves free.) This is the
+first top built with the flow as it stands from synthesis on: top-17's floorplan, placement, tree
+and route were top-14's (flow at cac9a56, partition views of face-9's first ECO round). The current
+tree and hold stages had run only on top-15 and top-16, which were not routed. Its figures from
+the stages' logs, with top-14's beside them:
+
+=================================== ============== ==============
+figure (flow view)                  top-14         release-top
+=================================== ============== ==============
+register clock pins at SS, tree     374.1-415.8 ps 372.2-420.1 ps
+early-leaf delay buffers            55             113
+global route: setup, hold (func)    +10.4, -23.9   +10.0, -43.4
+hold stage: cells placed            358            3,071
+after the hold stage: setup (SS)    -1.8 ps        -18.0 ps
+after the hold stage: hold          +10.0 ps       +10.0 ps
+pins left short for lack of setup   0              15
+=================================== ============== ==============
+
+The worst setup path after the hold stage runs from ``grid_wr_ready`` into
+``u_grid_port.grid_wr_data[138]``, as top-16's did (-11.7 ps): the reference register of the port's
+budget is clocked at 596.4 ps with the late derate, the capture register at 520.2 ps with the
+early one, and the hold stage put a BUFx2 (22.6 ps) on the capture register's D pin. The stage
+gives a pin its cell only while the pin's setup slack covers the cell's delay with 5 ps to spare,
+so the 28 ps that setup lost across the stage came with the cell and the legalization of the
+round's 2,634 others around it; which of the two took how much was not read. The 15 pins left
+short are partition link inputs on link nets, which the hold stage leaves to the ECO (6.8 to 9.4
+ps at FF, against its 10 ps target). The ECO's first round repairs setup with a 5 ps margin on the
+routed parasitics; whether it recovers the 18 ps is not known until it runs.
