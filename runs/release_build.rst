@@ -81,10 +81,12 @@ pins left short for lack of setup   0              15
 The worst setup path after the hold stage runs from ``grid_wr_ready`` into
 ``u_grid_port.grid_wr_data[138]``, as top-16's did (-11.7 ps): the reference register of the port's
 budget is clocked at 596.4 ps with the late derate, the capture register at 520.2 ps with the
-early one, and the hold stage put a BUFx2 (22.6 ps) on the capture register's D pin. The stage
-gives a pin its cell only while the pin's setup slack covers the cell's delay with 5 ps to spare,
-so the 28 ps that setup lost across the stage came with the cell and the legalization of the
-round's 2,634 others around it; which of the two took how much was not read. The 15 pins left
+early one, and a BUFx2 (``hold16787``, 22.6 ps) from the tree stage's hold repair stands on the
+capture register's D pin. That cell was there at global route, where setup read +10.0 ps. The hold
+stage gives a pin its cell only while the pin's setup slack covers the cell's delay with 5 ps to
+spare, so the 28 ps that setup lost across the stage came from its slew repair, the legalization
+of its 3,071 cells around the path's own, and the new global route; which took how much was not
+read. The 15 pins left
 short are partition link inputs on link nets, which the hold stage leaves to the ECO (6.8 to 9.4
 ps at FF, against its 10 ps target). The ECO's first round repairs setup with a 5 ps margin on the
 routed parasitics; whether it recovers the 18 ps is not known until it runs.
