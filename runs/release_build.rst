@@ -82,11 +82,56 @@ The worst setup path after the hold stage runs from ``grid_wr_ready`` into
 ``u_grid_port.grid_wr_data[138]``, as top-16's did (-11.7 ps): the reference register of the port's
 budget is clocked at 596.4 ps with the late derate, the capture register at 520.2 ps with the
 early one, and a BUFx2 (``hold16787``, 22.6 ps) from the tree stage's hold repair stands on the
-capture register's D pin. That cell was there at global route, where setup read +10.0 ps. The hold
-stage gives a pin its cell only while the pin's setup slack covers the cell's delay with 5 ps to
-spare, so the 28 ps that setup lost across the stage came from its slew repair, the legalization
-of its 3,071 cells around the path's own, and the new global route; which took how much was not
-read. The 15 pins left
-short are partition link inputs on link nets, which the hold stage leaves to the ECO (6.8 to 9.4
-ps at FF, against its 10 ps target). The ECO's first round repairs setup with a 5 ps margin on the
-routed parasitics; whether it recovers the 18 ps is not known until it runs.
+capture register's D pin. That cell was there at global route, where setup read +10.0 ps.
+
+The 28 ps are not lost in the hold stage. A copy of ``hold.tcl`` that prints the worst slack after
+each step, run on the release build's ``5_global_route.odb`` in ``build/top19h``, read +10.0 ps
+until the first round read the SDC again, and -18.0 ps at SS after every step from then on, with
+its cells placed, legalized and routed. A second probe
+(``build/top19h/logs/ref_probe.log``) reads the global route database alone: setup +10.0 ps with
+``func.sdc`` read before the parasitics, as ``global_route.tcl`` reads it, and -18.0 ps with the
+same SDC read again after ``estimate_parasitics -global_routing``. The port budgets count from the
+register nearest the mean clock arrival, which the SDC chooses when it is read
+(``at_mean_arrival``): without parasitics it chose
+``u_sequencer.u_tag_queue.g_entry[16].entry_value[0]``, with them
+``u_grid_port.g_skid[1].entry_value[169]``, clocked later. So the global route stage repaired setup
+against budgets that count from the wrong register, and the hold stage, whose rounds read the SDC
+after the parasitics, showed the paths as they are. Sign-off and the ECO choose the register on the
+extracted parasitics. The 15 pins left
+short are partition link inputs on link nets, which the hold stage leaves to the ECO (hold +6.8 to +9.8
+ps at FF, against its 10 ps target).
+
+The budgets read before the parasitics
+--------------------------------------
+
+``global_route.tcl`` now reads ``func.sdc`` again after ``estimate_parasitics -global_routing``, before
+its repair, and once more after the repair's route. OpenSTA replaces a port's input delay when the
+SDC is read again rather than adding a second one: a scratch ``sta`` session on a two-flop netlist,
+with the input delay given twice against different reference pins, reported only the second. Two
+trials ran from the release build's databases on 2 threads, with its partition views, from a copy of
+the flow:
+
+=================================== ============== ============== ==============
+figure (flow view)                  release-top    global route   also tree and
+                                    as built       stage only     shift stages
+=================================== ============== ============== ==============
+folder                              release build  build/top19g   build/top19c
+from                                synthesis      shift hold     tree
+global route: setup at repair start +10.0 ps       -46.7 ps       not read
+global route: setup, hold (func)    +10.0, -43.4   -0.6, -43.4    -6.4, -36.7
+hold stage: cells placed            3,071          3,080          1,978
+after the hold stage: setup (SS)    -18.0 ps       -1.0 ps        -6.7 ps
+after the hold stage: setup TNS     -1,059.3 ps    -1.0 ps        -45.3 ps
+after the hold stage: hold          +10.0 ps       +10.0 ps       +7.5 ps
+=================================== ============== ============== ==============
+
+The third column also read the SDC again after the estimates in the tree stage's repair
+(``cts_repair.tcl``) and in the shift hold stage; its tree repair read -33.3 ps of setup at its
+start where the committed stage reads -17.6 ps, and it ended the hold stage 5.7 ps worse in setup,
+with 28 pins left under the hold target for lack of setup. That change was not kept: the global
+route stage repairs setup again on the right budgets, and the hold stage's figures with the global
+route stage's change alone are the best of the three. The tree and shift stages still choose the
+reference register before their parasitics, a weakness that stands.
+
+The release build's top therefore rebuilds from its global route stage. Its detailed route, started
+on the database as built, was left to run to learn how the current front end routes.

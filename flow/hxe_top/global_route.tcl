@@ -22,6 +22,13 @@ set_global_routing_layer_adjustment M2-M7 0.15
 global_route -congestion_report_file $::env(TOP_RESULTS)/reports/5_congestion.rpt -verbose \
   -congestion_iterations 20 -allow_congestion
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival, which func.sdc chooses when it
+# is read (at_mean_arrival), so it is read again on the routed estimates. Read before them only, it chose a
+# register clocked earlier on the release build's database, whose repair then read +10.0 ps where the
+# budgets from the register chosen on the estimates read -18.0 ps (runs/release_build.rst).
+read_sdc $::env(HXE_TOP_FLOW)/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -35,6 +42,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_RESULTS)/reports/5_congestion_repair.rpt
 estimate_parasitics -global_routing
+# Again after the repair's route, for the reports and the hold stage's figures.
+read_sdc $::env(HXE_TOP_FLOW)/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 global_connect
 
 # REPORTS
