@@ -117,7 +117,7 @@ figure (flow view)                  release-top    global route   also tree and
 =================================== ============== ============== ==============
 folder                              release build  build/top19g   build/top19c
 from                                synthesis      shift hold     tree
-global route: setup at repair start +10.0 ps       -46.7 ps       not read
+global route: setup at repair start -27.7 ps       -46.7 ps       not read
 global route: setup, hold (func)    +10.0, -43.4   -0.6, -43.4    -6.4, -36.7
 hold stage: cells placed            3,071          3,080          1,978
 after the hold stage: setup (SS)    -18.0 ps       -1.0 ps        -6.7 ps
