@@ -21,6 +21,7 @@ face-7   routed, GDS        +145.2     0         +5.5      0         0      9,34
 face-8   routed, GDS        +146.2     0         +5.6      0         0      9,143      22,411
 face-9   routed, GDS        +150.6     0         -2.6      0         0      9,226      23,544
 face-9b  routed, GDS        +150.7     0         +8.1      0         0      9,226      not read
+rel-face routed, GDS        +150.7     0         +8.1      0         0      9,226      not read
 top-1    placement repair   -7.4       -61.7     -5.5      not run   none   not run    not run
 top-2    placement repair   +32.5      0         +3.6      not run   none   114,711    42,768
 top-3    placement repair   +0.2       0         -5.0      0         none   114,849    43,597
@@ -39,6 +40,7 @@ top-14   global route       +10.4      0         -23.9     0         none   119,
 top-15   hold stage         -6.3       -67.2     +10.0     0         none   not read   53,483
 top-16   hold stage         -11.7      -175.4    +10.0     0         none   not read   54,074
 top-17   routed, GDS        +9.1       0         -2.3      0         0      153,047    64,761
+release  hold stage         -18.0      -1,059.3  +10.0     0         none   not read   not read
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -191,6 +193,16 @@ top-17   routed, GDS        +9.1       0         -2.3      0         0      153,
   top's own without taps or fillers (``make check-slvt``). Sign-off's layout,
   LVS, power and ir groups pass; it misses hold by 2.3 ps on 28 merge tap
   pins and slew by 3.9 ps on one pin. See ``top17_links.rst``.
+- rel-face: the partition of the release build, from a clean checkout at
+  591d4ed to aa18891 (flow unchanged between them); equal to face-9b bit for
+  bit, and ``SIGNOFF PASS`` in a whole run at dbfcab8. See
+  ``release_build.rst``.
+- release: the top of the release build, on rel-face's views, the first top
+  built with the current flow from synthesis on (dbfcab8). The hold stage's
+  setup miss came from the global route stage's port budgets, read before
+  its parasitics; that stage changed (8897496), and trials from its
+  databases are in ``release_build.rst``. Its detailed route ran on to learn
+  how the design routes.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3
