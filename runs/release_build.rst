@@ -134,4 +134,20 @@ route stage's change alone are the best of the three. The tree and shift stages 
 reference register before their parasitics, a weakness that stands.
 
 The release build's top therefore rebuilds from its global route stage. Its detailed route, started
-on the database as built, was left to run to learn how the current front end routes.
+on the database as built, was left to run to learn how the current front end routes. On 14 threads
+it ended with no violation after eight passes in 3 h 00 min (20:30 to 23:37), against top-14's ten
+passes in 3 h 16 min on 11 threads::
+
+    pass        0       1      2     3    4    5    6    7
+    violations  21,824  2,967  1,880 83   22   14   14   0
+    minutes     32.6    48.2   32.5  21.0 23.8 4.5  4.2  13.4
+
+That database is kept aside (``/var/cache/hxe-build/top18r``, outside the release build) and has no
+later stage. The release build's global route and hold stages then ran again with 8897496 on 8
+threads, and read what the trial read::
+
+    GLOBAL ROUTE func setup -0.6 ps, hold -43.4 ps
+    HOLD STAGE func setup -1.0 ps, hold 10.0 ps
+
+Its detailed route, links stage, ECO rounds, fill, GDS, sign-off at the top and the own checks have
+not run.
