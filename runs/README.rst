@@ -40,7 +40,8 @@ top-14   global route       +10.4      0         -23.9     0         none   119,
 top-15   hold stage         -6.3       -67.2     +10.0     0         none   not read   53,483
 top-16   hold stage         -11.7      -175.4    +10.0     0         none   not read   54,074
 top-17   routed, GDS        +9.1       0         -2.3      0         0      153,047    64,761
-release  hold stage         -18.0      -1,059.3  +10.0     0         none   not read   not read
+rel-top1 routed, no ECO     -18.0      -1,059.3  +10.0     0         0      not read   not read
+release  hold stage         -1.0       -1.0      +10.0     0         none   not read   not read
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -197,12 +198,15 @@ release  hold stage         -18.0      -1,059.3  +10.0     0         none   not 
   591d4ed to aa18891 (flow unchanged between them); equal to face-9b bit for
   bit, and ``SIGNOFF PASS`` in a whole run at dbfcab8. See
   ``release_build.rst``.
-- release: the top of the release build, on rel-face's views, the first top
-  built with the current flow from synthesis on (dbfcab8). The hold stage's
-  setup miss came from the global route stage's port budgets, read before
-  its parasitics; that stage changed (8897496), and trials from its
-  databases are in ``release_build.rst``. Its detailed route ran on to learn
-  how the design routes.
+- rel-top1: the top of the release build as first built, on rel-face's
+  views, the first top built with the current flow from synthesis on
+  (dbfcab8); slack is the hold stage's. Its setup miss came from the global
+  route stage's port budgets, read before its parasitics. Its detailed route
+  (14 threads) reached no violation in eight passes and was kept aside in
+  ``/var/cache/hxe-build/top18r``. See ``release_build.rst``.
+- release: the release build's top from its global route stage again, with
+  that stage reading the SDC on its parasitics (8897496), through the hold
+  stage. Not routed.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3
