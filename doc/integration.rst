@@ -457,7 +457,10 @@ top-17, except where a line names top-14n.
   through both levels VDD is 1.55% and VSS 4.45% against 3%: the top's
   worst VSS point, 28.7 mV, is in the link buffers' band on the north edge
   of ``u_face_yp``, 25.0 mV of it below M7, in the band's own rails and
-  stacks (``make check-ir`` on top-17).
+  stacks (``make check-ir`` on top-17). With the links stage's vias at every
+  band stack, the check on top-17's route (top-18l's links database) reads
+  VSS 1.37% and VDD 1.55%, and passes; no finished top has been checked
+  with them.
 - **Cells and chains.** Top-14n holds 61,245 placed cells of its own, 15,999
   of them hold cells that drive only scan-in pins, the same as top-14 after
   its hold stage (``scripts/cell_origin.tcl`` on the final database); top-17

@@ -376,7 +376,11 @@ Not done yet
   top-17. ``links.tcl`` now keeps a place free in both buffer rows beside each
   VSS M9 strap, so that every stack within the buffers' span gets its M1-M2
   via, and fails otherwise (run record "Top-17: link port buffers on top-14's
-  route"); no top has been built and solved with it.
+  route"). On top-17's route with that links stage (top-18l's links
+  database, without ECO cells or fillers) the same check passes: top VSS
+  7.21 mV (1.03%) at ``u_face_yp``'s pins, 1.37% in sum, VDD unchanged at
+  1.55% (same run record, "Drop with the band vias"). No finished top has
+  been solved with it.
 - Sign-off's drc check passes on top-17's GDS with this grid and the bands'
   supply, on the 320 of 1,598 windows that it draws; the other windows have
   not been checked, and which windows cover the bands was not read.

@@ -40,6 +40,7 @@ top-14   global route       +10.4      0         -23.9     0         none   119,
 top-15   hold stage         -6.3       -67.2     +10.0     0         none   not read   53,483
 top-16   hold stage         -11.7      -175.4    +10.0     0         none   not read   54,074
 top-17   routed, GDS        +9.1       0         -2.3      0         0      153,047    64,761
+top-18l  links stage        not read   not read  not read  0         0      not read   not read
 rel-top1 routed, no ECO     -18.0      -1,059.3  +10.0     0         0      not read   not read
 release  hold stage         -1.0       -1.0      +10.0     0         none   not read   not read
 ======== ================== ========== ========= ========= ========= ====== ========== =======
@@ -194,6 +195,10 @@ release  hold stage         -1.0       -1.0      +10.0     0         none   not 
   top's own without taps or fillers (``make check-slvt``). Sign-off's layout,
   LVS, power and ir groups pass; it misses hold by 2.3 ps on 28 merge tap
   pins and slew by 3.9 ps on one pin. See ``top17_links.rst``.
+- top-18l: top-17's route (``6_route.odb``) through the links stage as
+  committed at 5f31350, which keeps room for the bands' VSS vias; no ECO.
+  Its DRC is the route's. The own IR check on its links database passes
+  (VDD 1.55%, VSS 1.37%). See ``top17_links.rst``.
 - rel-face: the partition of the release build, from a clean checkout at
   591d4ed to aa18891 (flow unchanged between them); equal to face-9b bit for
   bit, and ``SIGNOFF PASS`` in a whole run at dbfcab8. See

@@ -46,7 +46,9 @@ check-flat-timing   no negative slack, no slew or     hold -1.3 ps (FF func), 2 
 =================== ================================= ============================== ========
 
 ``check-ir`` fails on VSS in the link buffers' band on the north edge of ``u_face_yp`` (run record
-"Static IR drop at 1.25 times peak power"). Flat timing reads setup +9.1 ps at SS, hold -1.3 ps at
+"Static IR drop at 1.25 times peak power"). With the links stage's vias at every band stack
+(5f31350), the same check on top-18l's links database (top-17's route, links stage as committed,
+no ECO) passes: VDD 1.55%, VSS 1.37% (``runs/top17_links.rst``, "Drop with the band vias"). Flat timing reads setup +9.1 ps at SS, hold -1.3 ps at
 FF in ``func`` from ``u_dispatch.dsp_copy_valid[5]`` into the partition register
 ``u_face_zn/copy_valid`` (a partition input, whose check in the models that top-17 was built on
 leaves out the partition's derate), +1.8 ps at FF in ``shift``, and two pins over the slew limit at

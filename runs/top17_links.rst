@@ -388,5 +388,31 @@ read::
 and 0 of 20 stacks without a via in every band. A first version that counted every stack of a band
 still found the two stacks at each end of every band without a via, where no buffer stands and
 pdngen placed none although the rows are empty there; those stacks feed no cell and are left out of
-the count. Nothing after the links stage has run on this change, so its drop and its DRC are not
-known.
+the count. Nothing after the links stage has run on this change, so its DRC is not known; its
+drop is in the next section.
+
+Drop with the band vias (top-18l)
+---------------------------------
+
+``make -f scripts/checks.mk CHECKS=build/checks_top18l CHECK_FACE_ODB=build/face9m/final/final.odb
+CHECK_TOP_ODB=build/top18l/6_1_links.odb check-ir`` on the checkout at 13dd83f, beside the release
+build's detailed route: the own IR check at 1.25 times P_peak on top-18l's links database (top-17's
+route with the links stage as committed at 5f31350) and face-9b's final database (``face9m`` is
+face-9b's rebuild, equal by MD5). The links database has no ECO cells and no fillers, and its link
+nets have no wires; the check reads the grid and the cells' currents, so the grid figures apply, and
+the few hundred cells of an ECO round are not in them. Its ``ir.log``::
+
+    top       VDD   8.28 mV  1.18% worst at (388.6640, 63.7200) u_face_zn, pass u_face_zn+u_face_zp streaming
+    partition VDD   2.54 mV  0.36% worst at (74.3040, 122.8500) clkbuf_4_13__f_clk_regs, solved with u_face_xp's activity
+    sum       VDD  10.82 mV  1.55% limit 3.0% (21.0 mV)
+    top       VSS   7.21 mV  1.03% worst at (232.0400, 266.7600) u_face_yp, pass u_face_yn+u_face_yp streaming
+    partition VSS   2.41 mV  0.34% worst at (52.5960, 4.3200) clkbuf_leaf_150_compute_clk_regs, solved with u_face_xn's activity
+    sum       VSS   9.62 mV  1.37% limit 3.0% (21.0 mV)
+    PASS static IR drop of both rails through hxe_top and hxe_face
+    split VSS u_face_yp: landing 0.22, M9 1.50, V8 0.31, M8 1.58, V7 0.60, M7 2.99, below M7 0.01 mV, sum 7.21 mV of 7.21 mV, 2697373 resistors
+
+With a via at every counted stack, the top's worst VSS point leaves the band (28.71 mV on top-17's
+final database) for ``u_face_yp``'s pins, 7.21 mV, within 0.03 mV of top-14n without any band
+(7.18 mV), and the sum is 1.37% against 3%. VDD is unchanged at 1.55%. This is the grid of the
+release build's top, whose links stage runs the same script; its own final database has not been
+checked yet, and the grid's DRC with these vias has not been run.
