@@ -42,7 +42,7 @@ top-16   hold stage         -11.7      -175.4    +10.0     0         none   not 
 top-17   routed, GDS        +9.1       0         -2.3      0         0      153,047    64,761
 top-18l  links stage        not read   not read  not read  0         0      not read   not read
 rel-top1 routed, no ECO     -18.0      -1,059.3  +10.0     0         0      not read   not read
-release  hold stage         -1.0       -1.0      +10.0     0         none   not read   not read
+release  routed, links      +9.3       0         -6.3      0         0      not read   not read
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -211,7 +211,11 @@ release  hold stage         -1.0       -1.0      +10.0     0         none   not 
   ``/var/cache/hxe-build/top18r``. See ``release_build.rst``.
 - release: the release build's top from its global route stage again, with
   that stage reading the SDC on its parasitics (8897496), through the hold
-  stage. Not routed.
+  stage (setup -1.0 ps, TNS -1.0 ps, hold +10.0 ps in the stage's view), the
+  detailed route (no violation after eight passes, 2 h 17 min on 14
+  threads) and the links stage. Slack is the first ECO round's check on the
+  extracted links database (the flow's view, FF for hold, link nets
+  unrouted); no ECO round has run. See ``release_build.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

@@ -149,5 +149,48 @@ threads, and read what the trial read::
     GLOBAL ROUTE func setup -0.6 ps, hold -43.4 ps
     HOLD STAGE func setup -1.0 ps, hold 10.0 ps
 
-Its detailed route, links stage, ECO rounds, fill, GDS, sign-off at the top and the own checks have
-not run.
+Detailed route and links stage
+------------------------------
+
+The release clone, pulled to 13dd83f (no flow change since 8897496), ran ``make TOP_THREADS=8
+TOP_ROUTE_THREADS=14 build/hxe_top/6_1_links.odb`` from 00:37:51 to 02:58:59. The route ended with
+no violation after eight passes, in 2 h 17 min for the stage (2 h 12 min of it in the router's
+passes), against 3 h 00 min for the first database of this build (``top18r``) on the same threads::
+
+    pass        0       1      2     3    4    5    6    7
+    violations  21,585  2,979  1,844 115  9    1    1    0
+    minutes     34.3    43.3   27.4  19.1 6.6  0.2  0.1  1.3
+
+(from ``build/hxe_top/logs/6_route.log``; the router's report ``6_route_drc.rpt`` is empty; 822,989 um
+of wire and 592,276 vias). The links stage took 4 minutes on 8 threads
+and read::
+
+    LINK 144 places kept free under VSS straps
+    LINK 12 rows, 84 taps, 1548 input and 1548 output port buffers, 34 more than 5 sites from their pins
+
+and 0 of 20 VSS stacks without an M1-M2 via in each of the six bands. Its extraction
+(``6_route.spef``, 8 threads) ran next, in 1 minute.
+
+A dry run of the first ECO round on that database and its parasitics (a copy of ``eco.tcl`` that
+stops where the round's route would start, on 8 threads, in ``/var/cache/hxe-build/relECOdry``, with
+the release build's partition views) read, in the flow's own view of the extracted top::
+
+    ECO 0 routing violations left
+    ECO 6192 nets without wires
+    ECO setup 9.3 ps, hold -6.3 ps, 90 slew and 0 capacitance violations
+    [INFO RSZ-0034] Found 76 slew violations.
+    [INFO RSZ-0038] Inserted 100 buffers in 76 nets.
+    [INFO RSZ-0098] No setup violations found
+    ECO 55 hold cells
+    ECO 540 nets changed; 4093 nets lose their wires with their neighbours'
+
+The 6,192 nets without wires are the link port buffers' nets. Ten pins read negative hold at FF,
+the worst ``u_face_zn/dsp_data[231]`` at -6.31 ps, seven of them partition inputs of ``u_face_zn``
+and ``u_face_zp`` and three grid port write buffer registers; the round gives a cell to every pin
+under 5 ps and skipped none for lack of setup. Against top-17's first round on its own route (199 hold
+cells, 1,034 nets changed, 8,339 neighbours' nets), this round changes about half as many nets. The
+figures it prints after its repair are read before the changed nets are routed and say nothing of the
+result. The ECO rounds, fill, GDS, sign-off at the top and the own
+checks on the final database have not run: the first ECO round takes about three hours on 14
+threads (top-17's second round took 2 h 16 min in the router alone), which did not fit in what was
+left before this stop.
