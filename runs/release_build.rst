@@ -185,9 +185,10 @@ the release build's partition views) read, in the flow's own view of the extract
     ECO 540 nets changed; 4093 nets lose their wires with their neighbours'
 
 The 6,192 nets without wires are the link port buffers' nets. Ten pins read negative hold at FF,
-the worst ``u_face_zn/dsp_data[231]`` at -6.31 ps, seven of them partition inputs of ``u_face_zn``
-and ``u_face_zp`` and three grid port write buffer registers; the round gives a cell to every pin
-under 5 ps and skipped none for lack of setup. Against top-17's first round on its own route (199 hold
+the worst ``u_face_zn/dsp_data[231]`` at -6.31 ps, eight of them partition inputs of ``u_face_zn``
+and ``u_face_zp`` and two grid port write buffer registers; 128 pins read under 5 ps at FF, and the
+round gives a cell to each of them but the scan-in pins that meet hold, 55 in all, and skipped none
+for lack of setup. Against top-17's first round on its own route (199 hold
 cells, 1,034 nets changed, 8,339 neighbours' nets), this round changes about half as many nets. The
 figures it prints after its repair are read before the changed nets are routed and say nothing of the
 result. The ECO rounds, fill, GDS, sign-off at the top and the own
