@@ -44,6 +44,22 @@ minutes beside the top's stages)::
 with setup +150.7 ps at SS, hold +8.1 ps at FF, 23.18 mW in the workload window, 4,300 exchange
 cycles and 17,642 cells after synthesis, the figures of face-9b's run.
 
+Sign-off's release bars on the partition, on the clone at 13dd83f (``signoff run -j 6 --release
+signoff/hxe_face.toml --out build/signoff/hxe_face_release``, 48 minutes beside the top's ECO dry
+run and IR check; a first start at -j 1 beside the top's route was stopped at this session's start,
+and the one before it, in the previous session, when that session stopped)::
+
+    PASS  mutants      2 of 2 items passed, 2892 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hxe_face: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as the whole run above. The mutants check passes with four survivors of its
+draw (7, 17, 95 and 109; the table in ``doc/verification.rst`` gives each one's reason), and the drc
+check ran the deck on 39 of the die's 195 windows, as sign-off draws them.
+
 Top (release-top)
 -----------------
 
@@ -56,7 +72,13 @@ placement                   dbfcab8      8       9 minutes
 clock tree, its repair      dbfcab8      8       13 minutes
 shift hold, global route    dbfcab8      8       8 minutes (to 20:17)
 hold stage                  dbfcab8      8       13 minutes (to 20:30)
-detailed route              dbfcab8      14      started 20:30
+detailed route, first       dbfcab8      14      3 h 00 min (20:30 to 23:37); kept aside as
+                                                 top18r, outside the build
+global route, again         8897496      8       to 23:33
+hold stage, again           8897496      8       12 minutes (to 23:45)
+detailed route              13dd83f      14      2 h 17 min (00:37 to 02:55)
+links stage                 13dd83f      8       4 minutes (to 02:59)
+route extraction            13dd83f      8       1 minute (03:15 to 03:16)
 =========================== ============ ======= =============================================
 
 (``make TOP_THREADS=8 TOP_ROUTE_THREADS=14 build/hxe_top/6_route.odb``; the Makefile pins the
@@ -170,6 +192,22 @@ and read::
 
 and 0 of 20 VSS stacks without an M1-M2 via in each of the six bands. Its extraction
 (``6_route.spef``, 8 threads) ran next, in 1 minute.
+
+The own IR check at 1.25 times P_peak on that links database and the release build's partition
+(``make -f scripts/checks.mk CHECKS=build/checks_rel_links
+CHECK_FACE_ODB=/var/cache/hxe-release/hxe_face/final/final.odb
+CHECK_TOP_ODB=/var/cache/hxe-release/hxe_top/6_1_links.odb check-ir`` from the main checkout at
+f2ddb15, whose scripts equal the clone's) passes::
+
+    P_peak top 175.92 mW: spine cells 42.32 mW (window 19.59 mW, 63394 outputs from the dump, scale 5.78, 5925 pins at their clock's rate, 62259 held at one transition a cycle), 2 streaming partitions, 4 idle
+    sum       VDD  10.82 mV  1.55% limit 3.0% (21.0 mV)
+    top       VSS   7.21 mV  1.03% worst at (232.0400, 266.7600) u_face_yp, pass u_face_yn+u_face_yp streaming
+    sum       VSS   9.62 mV  1.37% limit 3.0% (21.0 mV)
+    PASS static IR drop of both rails through hxe_top and hxe_face
+
+The worst points are the partitions' pins, as on top-18l (top-17's route with the same links
+stage), whose figures are the same to 0.01 mV although its spine draws 39.84 mW at peak against
+42.32 mW here. The ECO rounds add cells that are not in it.
 
 A dry run of the first ECO round on that database and its parasitics (a copy of ``eco.tcl`` that
 stops where the round's route would start, on 8 threads, in ``/var/cache/hxe-build/relECOdry``, with
