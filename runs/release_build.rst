@@ -47,7 +47,7 @@ cycles and 17,642 cells after synthesis, the figures of face-9b's run.
 Sign-off's release bars on the partition, on the clone at 13dd83f (``signoff run -j 6 --release
 signoff/hxe_face.toml --out build/signoff/hxe_face_release``, 48 minutes beside the top's ECO dry
 run and IR check; a first start at -j 1 beside the top's route was stopped at this session's start,
-and the one before it, in the previous session, when that session stopped)::
+and the one before it, in the previous session, for that session's stop)::
 
     PASS  mutants      2 of 2 items passed, 2892 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
