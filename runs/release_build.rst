@@ -229,7 +229,19 @@ round gives a cell to each of them but the scan-in pins that meet hold, 55 in al
 for lack of setup. Against top-17's first round on its own route (199 hold
 cells, 1,034 nets changed, 8,339 neighbours' nets), this round changes about half as many nets. The
 figures it prints after its repair are read before the changed nets are routed and say nothing of the
-result. The ECO rounds, fill, GDS, sign-off at the top and the own
+result.
+
+Two probes on the same database (OpenROAD sessions of ours that read it as the round does, in
+``/var/cache/hxe-build/slewprobe``, not committed) looked at the round's slew repair, which warns
+EST-0027 and works on wire load models. On the extracted parasitics 90 pins exceed 320 ps at SS (the
+worst ``place9277/A`` at 415.2 ps); the repair finds 76 violating nets and buffers them all. With
+``estimate_parasitics -placement`` in place of the extraction, the same database shows only 2 pins
+over the limit, so the placement estimate would have hidden nearly all of them and is no better
+basis for the repair. After the repair, still on the extracted parasitics, 11 pins read over the
+limit: ten are the inputs of the repair's own buffers (``wire18654/A`` and others), whose nets keep
+the extracted load of the whole net they were cut from until they are routed and extracted again,
+and one, ``_56469_/Y``, is 2.1 ps over (329.1 ps before). Whether the repair holds is known only
+after the round's route and extraction. The ECO rounds, fill, GDS, sign-off at the top and the own
 checks on the final database have not run: the first ECO round takes about three hours on 14
 threads (top-17's second round took 2 h 16 min in the router alone), which did not fit in what was
 left before this stop.
