@@ -241,7 +241,13 @@ basis for the repair. After the repair, still on the extracted parasitics, 11 pi
 limit: ten are the inputs of the repair's own buffers (``wire18654/A`` and others), whose nets keep
 the extracted load of the whole net they were cut from until they are routed and extracted again,
 and one, ``_56469_/Y``, is 2.1 ps over (329.1 ps before). Whether the repair holds is known only
-after the round's route and extraction. The ECO rounds, fill, GDS, sign-off at the top and the own
+after the round's route and extraction. To learn how long the round's route takes, the committed ``eco.tcl`` ran the first round on 14
+threads in a scratch folder beside the build (``/var/cache/hxe-build/relECOtry``, its inputs linked
+from the build), from 04:25; it repaired as the dry run did and was stopped after the router's first
+pass, at 05:09, so it is no result. That pass took 35.0 minutes and left 12,511 violations, mostly
+shorts, end-of-line keep-outs and spacing on M2 to M4 (1,550, 1,334 and 1,387 shorts on M2, M3 and
+M4), against 5,023 after the first pass of top-17's second round and 21,585 after the first pass of
+the full route. Where they lie was not read. The ECO rounds, fill, GDS, sign-off at the top and the own
 checks on the final database have not run: the first ECO round takes about three hours on 14
 threads (top-17's second round took 2 h 16 min in the router alone), which did not fit in what was
 left before this stop.
