@@ -43,6 +43,8 @@ top-17   routed, GDS        +9.1       0         -2.3      0         0      153,
 top-18l  links stage        not read   not read  not read  0         0      not read   not read
 rel-top1 routed, no ECO     -18.0      -1,059.3  +10.0     0         0      not read   not read
 release  routed, links      +9.3       0         -6.3      0         0      not read   not read
+rel-eco1 ECO round 1        +9.0       0         -6.5      0         0      not read   not read
+rel-eco2 ECO round 2        +6.5       0         +0.2      0         1,979  not read   not read
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -216,6 +218,12 @@ release  routed, links      +9.3       0         -6.3      0         0      not 
   threads) and the links stage. Slack is the first ECO round's check on the
   extracted links database (the flow's view, FF for hold, link nets
   unrouted); no ECO round has run. See ``release_build.rst``.
+- rel-eco1: the release build's first ECO round (55 hold cells, 100 slew
+  buffers), routed to no violation in 1 h 47 min on 14 threads; slack in
+  the flow's view after its extraction. See ``release_build.rst``.
+- rel-eco2: the second round (31 hold cells, 5 buffers); its router stopped
+  on DRT-1231, retried in the same session and left 1,979 violations; set
+  aside, not a result. See ``release_build.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

@@ -79,6 +79,9 @@ hold stage, again           8897496      8       12 minutes (to 23:45)
 detailed route              13dd83f      14      2 h 17 min (00:37 to 02:55)
 links stage                 13dd83f      8       4 minutes (to 02:59)
 route extraction            13dd83f      8       1 minute (03:15 to 03:16)
+ECO round 1                 67925a4      14      1 h 56 min (05:44 to 07:41)
+ECO round 2, failed         67925a4      14      2 h 24 min (07:41 to 10:05), 1,979 violations
+fill, on the failed round   67925a4      14      3 minutes (to 10:08); set aside
 =========================== ============ ======= =============================================
 
 (``make TOP_THREADS=8 TOP_ROUTE_THREADS=14 build/hxe_top/6_route.odb``; the Makefile pins the
@@ -251,3 +254,97 @@ the full route. Where they lie was not read. The ECO rounds, fill, GDS, sign-off
 checks on the final database have not run: the first ECO round takes about three hours on 14
 threads (top-17's second round took 2 h 16 min in the router alone), which did not fit in what was
 left before this stop.
+
+ECO round 1
+-----------
+
+The release clone, pulled to 67925a4 (no flow change since 13dd83f), ran ``make TOP_THREADS=14
+build/hxe_top/7_final.odb`` from 05:44:43. The first round repaired as the dry run did (log
+``build/hxe_top/logs/7_eco_1.log``)::
+
+    ECO setup 9.3 ps, hold -6.3 ps, 90 slew and 0 capacitance violations
+    ECO round 1
+    [INFO RSZ-0034] Found 76 slew violations.
+    [INFO RSZ-0039] Resized 14 instances.
+    [INFO RSZ-0038] Inserted 100 buffers in 76 nets.
+    ECO 55 hold cells
+    ECO 540 nets changed; 4093 nets lose their wires with their neighbours'
+
+and its route ended with no violation after seven passes, 1 h 47 min in the router, against
+2 h 59 min for top-17's first round (its report ``7_eco_drc_1.rpt`` is empty)::
+
+    pass        0       1      2    3    4    5    6
+    violations  12,511  1,101  673  19   3    3    0
+    minutes     29.0    34.7   18.6 15.9 7.5  0.4  1.1
+
+The first pass's count equals the scratch trial's of the session before, as a run on the same
+inputs and threads should. The round's extraction then read, in the flow's view::
+
+    ECO setup 9.0 ps, hold -6.5 ps, 3 slew and 0 capacitance violations
+
+Its hold report at FF (``reports/7_eco_hold_fast.txt``, written by the second round as it reads the
+round's database) lists six negative pins, every one a scan-in pin of a grid port write buffer
+register: ``u_grid_port.g_buffer[10].entry_value[29]/SI`` at -6.52 ps, then five of
+``g_buffer[9]`` from -1.96 to -0.03 ps. The round left scan-in pins that met hold by less than 5 ps
+alone, and its reroute took them below zero, as top-17's second round did to the merge tap pins.
+The same report at SS (``7_eco_hold_slow.txt``) lists no pin under 5 ps of hold.
+
+ECO round 2: the route left 1,979 violations
+--------------------------------------------
+
+The same make run went on to the second round at 07:41 (log ``7_eco_2.log``, now kept in the build
+as ``7_eco_2.routefail.log``). It read the first round's database and parasitics and repaired::
+
+    ECO 0 routing violations left
+    ECO 0 nets without wires
+    ECO setup 9.0 ps, hold -6.5 ps, 3 slew and 0 capacitance violations
+    ECO round 2
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 5 buffers in 5 nets.
+    ECO 31 hold cells
+    ECO 229 nets changed; 1607 nets lose their wires with their neighbours'
+
+Its router stopped before its first pass::
+
+    [ERROR DRT-1231] Pin u_merge.tap_data\[0\]\[231\]$_DFF_P_/SE does not have access point
+    ECO DRT-1231 at u_merge.tap_data\[0\]\[231\]$_DFF_P_/SE: 127 nets beside it routed again (try 2)
+
+and the retry, in the same OpenROAD session, ran the router's 64 passes to their end::
+
+    pass        0       1      2      3      4      5 to 63
+    violations  24,077  4,949  3,806  2,086  1,979  1,979
+    minutes     29.8    32.3   25.3   18.1   7.3    0 each
+
+From the fifth pass on the router did no work (no time and no change in each pass). The round then
+extracted its database and read ``ECO setup 6.5 ps, hold 0.2 ps, 3 slew and 0 capacitance
+violations``, and it ended without error: the stage failed only on nets without wires, not on
+violations, so make went on and the fill stage filled the database (10:08). Both the round's and the
+fill's databases are set aside in the build (``7_eco_2.routefail.odb``, ``7_final.routefail.odb``)
+and are not results.
+
+Where the violations lie (``reports/7_eco_drc_2.rpt``): 1,979 in all, shorts on M4 (392), M2 (275),
+M3 (103) and M6 (94), end-of-line keep-outs on M2 (351), M4 (248) and M3 (63), spacing on M2 (172),
+and cut spacing on V3 and V4; 252 involve VDD or VSS. All lie in the spine between x 25 and 447 um
+and y 127 and 202 um, most between x 60 and 140 um and y 120 and 200 um, where the round's 31 hold
+cells lie (x 64 to 140 um, y 134 to 199 um); ``u_merge.tap_data[0][231]`` stands at (130.5, 186.8).
+
+A probe on the failed database (an OpenROAD session of ours, ``pin_access`` in a session of its own
+on 8 threads, in ``/var/cache/hxe-build/eco2probe``) found an access point for every pin: the
+placement that the router in the round's session had refused was accessible to a router that read it
+from the database. The probable cause, not proven, is that the router's first call, inside the same
+session as the repair that made its cells and nets, did not see the placement as the database holds
+it, and that its second call kept the first call's state; round 1, with no DRT-1231 and no retry, ran
+to zero violations.
+
+Changes (in ``flow/hxe_top/eco.tcl`` and the new ``flow/hxe_top/eco_route.tcl``, not yet run):
+
+- each round writes its placed database after the incremental global route and routes it in an
+  OpenROAD session of its own at the same thread count, as the main route stage does; on DRT-1231
+  the nets beside the named pin's cell lose their wires and the session runs again, at most three
+  times, each time new;
+- a round whose route leaves any violation fails, and its database is kept as
+  ``7_eco_<round>.failed.odb`` rather than under the stage's name, so that make does not take it
+  for a result; the same for a route that leaves a net without wires.
+
+The first round's database from this run (``7_eco_1.odb``) stays in the build, but with ``eco.tcl``
+changed both rounds run again on the next make.

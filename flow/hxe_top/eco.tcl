@@ -167,17 +167,48 @@ proc mark_changed {names} {
     $fresh setDoNotTouch $keep_net
   }
 }
+# The route runs in an OpenROAD session of its own (eco_route.tcl) on the database that this session
+# writes after its incremental global route. On the release build's second round, the router in this
+# session stopped on DRT-1231 at u_merge.tap_data[0][231]/SE before its first pass; the retry in the same
+# session ran 64 passes and left 1,979 violations, unchanged from its fifth pass on, while pin_access in a
+# fresh session on the same placement found an access point for every pin. A route that stops on
+# DRT-1231 in its own session still has the nets beside the named pin's cell lose their wires and runs
+# again, at most three times.
 proc route_changed {report} {
-  global log_file
+  global build stage
+  set ::env(ECO_ROUTE_DRC) $report
+  set ::env(ECO_ROUTE_OUT) $build/7_eco_${stage}_routed.odb
+  file delete $::env(ECO_ROUTE_OUT) $report $build/7_eco_$stage.odb
   for {set try 1} {1} {incr try} {
     global_route -end_incremental
-    if {![catch {detailed_route -output_drc $report -verbose 1} message]} return
-    if {![string match *1231* $message] || $try == 3} { error $message }
-    set file [open $log_file]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    set ::env(ECO_ROUTE_IN) $build/7_eco_${stage}_placed.odb
+    write_db $::env(ECO_ROUTE_IN)
+    set log $build/logs/7_eco_${stage}_route_$try.log
+    set code 0
+    if {[catch {exec openroad -no_init -exit -threads [ord::thread_count] \
+                  $::env(HXE_TOP_FLOW)/eco_route.tcl > $log 2>@1}]} {
+      set code [lindex $::errorCode 2]
+      if {[lindex $::errorCode 0] ne "CHILDSTATUS"} { set code 1 }
+    }
+    set file [open $log]
+    set text [read $file]
     close $file
+    foreach line [split $text \n] {
+      if {[regexp {DRT-0195|DRT-0199|DRT-0267.*elapsed time = [0-9:]+, memory|^ECO_ROUTE} $line]} { puts $line }
+    }
+    if {$code == 0} return
+    if {$code == 3} {
+      file rename -force $::env(ECO_ROUTE_OUT) $build/7_eco_${stage}.failed.odb
+      puts "ECO the round's route left nets without wires, database in 7_eco_${stage}.failed.odb, see $log"
+      exit 1
+    }
+    if {$code != 2 || $try == 3} {
+      puts "ECO the round's route failed (exit $code), see $log"
+      exit 1
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
     set name [lindex $pins end]
-    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { error "DRT-1231 named no pin: $message" }
+    if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} { error "DRT-1231 named no pin in $log" }
     set inst [[ord::get_db_block] findInst $inst_name]
     if {$inst eq "NULL"} { error "DRT-1231 at $name, an instance not found" }
     set box [$inst getBBox]
@@ -189,20 +220,35 @@ proc route_changed {report} {
 
 # A round's database and parasitics, the latter from a session of their own unless nothing changed. A
 # round that leaves a net of two pins or more without wires fails, with its database written to be read.
+# A round whose route leaves a violation fails, with its database kept as 7_eco_<round>.failed.odb to be
+# read, so that make does not take it for the round's result: the release build's second round left 1,979
+# violations and the fill stage filled its database as if it were clean.
 proc finish_round {changed} {
   global build stage
-  write_db $build/7_eco_$stage.odb
   file delete $build/7_eco_$stage.spef
-  set left [unrouted_nets]
-  if {[llength $left]} {
-    puts "ECO [llength $left] nets without wires after the round's route, the first [lindex $left 0]"
-    exit 1
-  }
   if {$changed} {
+    set report $build/reports/7_eco_drc_$stage.rpt
+    if {![file exists $report]} {
+      puts "ECO no route report at $report"
+      exit 1
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set count [regexp -all -line {^violation type:} $text]
+    puts "ECO $count routing violations after the round's route"
+    if {$count} {
+      file rename -force $build/7_eco_${stage}_routed.odb $build/7_eco_${stage}.failed.odb
+      puts "ECO the round fails; its database is 7_eco_${stage}.failed.odb"
+      exit 1
+    }
+    file rename -force $build/7_eco_${stage}_routed.odb $build/7_eco_$stage.odb
+    file delete $build/7_eco_${stage}_placed.odb
     extract_round $build/7_eco_$stage.odb $build/7_eco_$stage.spef
     load_parasitics $build/7_eco_$stage.spef
     violations
   } else {
+    write_db $build/7_eco_$stage.odb
     file copy [expr {$stage == 1 ? "$build/6_route.spef" : "$build/7_eco_1.spef"}] $build/7_eco_$stage.spef
   }
   exit

@@ -147,7 +147,7 @@ $(TOP_BUILD)/6_1_links.odb: $(TOP_BUILD)/6_route.odb $(call stamps,$(TOP_FLOW)/l
 # Routes the link port buffers' nets and repairs what extraction shows on the routed database, in two
 # rounds and a fill, each a stage of its own (eco.tcl gives the reason). A round writes its parasitics
 # beside its database.
-TOP_ECO_INPUTS := $(call stamps,$(TOP_FLOW)/eco.tcl) $(call stamps,$(TOP_FLOW)/extract.tcl) \
+TOP_ECO_INPUTS := $(call stamps,$(TOP_FLOW)/eco.tcl) $(call stamps,$(TOP_FLOW)/eco_route.tcl) $(call stamps,$(TOP_FLOW)/extract.tcl) \
   $(call stamps,$(TOP_FLOW)/func.sdc) $(HXE_FACE_VIEWS)/hxe_face_slow.lib $(HXE_FACE_VIEWS)/hxe_face_fast.lib
 
 $(TOP_BUILD)/7_eco_1.odb: $(TOP_BUILD)/6_1_links.odb $(TOP_BUILD)/6_route.spef $(TOP_ECO_INPUTS)
