@@ -136,19 +136,23 @@ then has 520 ps less setup. At placement (face-5) an input needs 55 to 100 ps
 (clock to output, port buffer and the wire to the pin).
 
 The minimum budget of an input comes from what drives it. The top's tap
-registers launch every spine input, and the top's tree sets them at the mean
-arrival that the budgets count from. At FF with the 5% early derate, an LVT
-scan flop's clock to output is 28 ps and a BUFx2 port buffer 9 ps (face-7's
-final database, ``sum_data`` outputs). We take 30 ps, which leaves 7 ps for
-a tap register clocked ahead of the mean. The top is held to the same figure
+registers launch the dispatch and forward inputs (``dsp_*``, ``fwd_*``), and
+the top's tree sets them at the mean arrival that the budgets count from. At
+FF with the 5% early derate, an LVT scan flop's clock to output is 28 ps and
+a BUFx2 port buffer 9 ps (face-7's final database, ``sum_data`` outputs). We
+take 30 ps for these inputs, which leaves 7 ps for a tap register clocked
+ahead of the mean. The control inputs (``ctl_*``, ``bist_start``) come from
+registers of the top's exchange controller and ``rst_n`` from the top's reset
+synchronizer through its scan-mode multiplexer; no tap register launches
+them, and each drives all six partitions, so their minimum budget is 0 and
+the partition repairs their hold itself. The top is held to these figures
 without a further budget, because its hold checks at our pins go through our
-Liberty view, whose hold arcs assume exactly this arrival. The link inputs
+Liberty view, whose hold arcs assume exactly these arrivals. The link inputs
 stay at 0. The PHY drives them through the top's link ports, whose locked
 budget is 0 for hold, and the top adds nothing between its pin and ours.
 
 With every input at 0, the input registers that the tree clocks after the
-mean took most of face-7's 4,356 hold buffers. The count with the new budget
-is in the run record of face-8.
+mean took most of face-7's 4,356 hold buffers.
 
 Shift runs at 5 ns. The scan pins of the six faces are reached from the top's
 east end, up to about 500 um away, so the top gets half the period.

@@ -35,9 +35,17 @@ name = ["rx_*", "tx_*"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
+# The top's tap registers launch the dispatch and forward inputs, no earlier than 30 ps after the mean
+# clock arrival (face.sdc gives the reason).
 [[timing.port]]
-name = ["dsp_*", "sum_*", "fwd_*", "ctl_*", "bist_*", "rst_n"]
+name = ["dsp_*", "fwd_*"]
 input_ns = [0.03, 0.45]
+output_ns = [0.0, 0.45]
+
+# The control inputs and the reset come from the top's controller registers and reset synchronizer.
+[[timing.port]]
+name = ["sum_*", "ctl_*", "bist_*", "rst_n"]
+input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
 [[timing.port]]

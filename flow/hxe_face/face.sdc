@@ -39,13 +39,20 @@ set_output_delay {*}$outside -max 450 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
 # spine, registered on both sides
-set spine_inputs [get_ports {dsp_* fwd_* ctl_axis[*] ctl_minus ctl_enable ctl_start ctl_unfold ctl_active bist_start rst_n}]
+set tap_inputs [get_ports {dsp_* fwd_*}]
+set control_inputs [get_ports {ctl_axis[*] ctl_minus ctl_enable ctl_start ctl_unfold ctl_active bist_start rst_n}]
+set spine_inputs [concat $tap_inputs $control_inputs]
 set spine_outputs [get_ports {sum_* ctl_received ctl_grant ctl_tx_done bist_busy bist_done bist_fail}]
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
-# The top's tap registers launch every spine input. Their earliest arrival is a scan flop's clock to output
-# at FF with the early derate (28 ps) and a port buffer (9 ps), less 7 ps for a tap register clocked ahead of
-# the mean. Left at 0, the input registers clocked after the mean took most of face-7's 4,356 hold buffers.
-set_input_delay {*}$outside -min 30 $spine_inputs
+# The top's tap registers launch the dispatch and forward inputs. Their earliest arrival is a scan flop's
+# clock to output at FF with the early derate (28 ps) and a port buffer (9 ps), less 7 ps for a tap
+# register clocked ahead of the mean. Left at 0, the input registers clocked after the mean took most of
+# face-7's 4,356 hold buffers.
+set_input_delay {*}$outside -min 30 $tap_inputs
+# The control inputs and the reset come from registers of the top's exchange controller and from its
+# reset synchronizer (through the scan-mode multiplexer), each driving all six partitions, with no tap
+# register; the partition repairs their hold from an arrival at the mean clock edge.
+set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
