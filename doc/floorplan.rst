@@ -103,8 +103,8 @@ Port budgets
 ------------
 
 Budgets are outside delays against the mean clock arrival at the partition's
-registers (``at_mean_arrival``). The hold budget is 0 except on the spine
-inputs, where it is 30 ps (below).
+registers (``at_mean_arrival``). The hold budget is 0 except on the dispatch
+and forward inputs (``dsp_*``, ``fwd_*``), where it is 30 ps (below).
 
 =========================================== ======= ===========
 ports                                       mode    outside

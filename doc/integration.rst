@@ -128,6 +128,13 @@ clock pin that much ahead of the edge at its own registers.
 ``clk`` is on the west edge (M4) and runs at 1.0 ns in ``func``. ``pclk`` is
 on the east edge (M6) and runs at 10 ns. Both run at 5.0 ns in ``shift``.
 
+The top's ``clk`` tree and the trunk to the partitions' clock pins are SLVT
+(``BUFx12_ASAP7_75t_SL`` and ``BUFx16f_ASAP7_75t_SL``). Its port buffer, the
+branch buffer before each partition's pin and the stages that only delay are
+LVT (``BUFx12_ASAP7_75t_L``). The partition's tree is LVT
+(``BUFx12_ASAP7_75t_L``). The reason is given in the specification
+(Dovecote-HXE specification, section Physical targets).
+
 ====== ====== ======================== ===========
 clock  corner all registers (ps)       mean (ps)
 ====== ====== ======================== ===========
@@ -234,13 +241,16 @@ at least 128 cycles.
   all linked nodes.
 - The grid memory and the link PHYs share the core reset. Reads outstanding
   at a reset are dropped on both sides.
-- ``apb_pready`` is low during the APB reset and for 3 pclk cycles after it.
+- ``apb_pready`` is low during the APB reset and for 4 pclk cycles after it.
+  Every access after that is answered from refilled status synchronizers, so
+  the two resets can be released in either order.
 - STATUS.CORE_IN_RESET reads 1 for up to 3 pclk cycles after the core reset
-  ends. When both resets end together it can read 0 while the core is still
-  in reset, and a start command is then dropped without REJECTED (Dovecote-HXE
-  interface, section Requests that meet). We therefore release ``presetn`` at
-  least 4 pclk cycles before ``rst_n``, and software sends its first command
-  once CORE_IN_RESET reads 0.
+  ends, and a command meanwhile gets ``pslverr``. Software sends its first
+  command once CORE_IN_RESET reads 0.
+- A command written just after ``rst_n`` falls, before CORE_IN_RESET reads 1,
+  completes on APB and is dropped by the core (Dovecote-HXE interface, section
+  Requests that meet). After a core reset alone, software waits to read
+  CORE_IN_RESET as 1 and then as 0.
 - In ``shift`` and capture, ``scan_mode`` routes both reset pins around their
   synchronizers, and the tester holds them high through a shift.
 
@@ -256,7 +266,10 @@ The PHY must provide:
   clearing by the core reset,
 - at most 10 clk cycles of its own in our transmit credit loop and at most 11
   in our receive loop. With our shares of 4 and 3 cycles each loop then stays
-  within the 14 cycles that 7 credits cover at full rate.
+  within the 14 cycles that 7 credits cover at full rate,
+- no flit and no credit before the fourth clk edge that samples ``rst_n`` high.
+  The link ports leave the core reset 4 clk cycles after ``rst_n`` rises and
+  drop a flit or credit before then.
 
 A longer loop slows the exchange but breaks nothing. The testbench's loop run
 (14-cycle loops on both sides) gave a rise of 43 cycles, and a flight of 100
@@ -307,13 +320,14 @@ BIST through APB
 One command runs March C- on all 24 slab macros at once:
 
 1. Read STATUS (0x004) and wait until BUSY, CORE_IN_RESET and CMD_PENDING are
-   low. A command while one is pending or while the core is in reset ends in
-   ``pslverr``.
+   low, and BIST_STATUS (0x010) until its BUSY is low. A command while one is
+   pending or while the core is in reset ends in ``pslverr``.
 2. Write 1 to BIST_CTRL (0x00C). The write completes at once, and the command
    reaches the core about 2 pclk and 4 clk cycles later.
-3. Poll BIST_STATUS (0x010) until DONE (bit 1) is set. BUSY (bit 0) is high
+3. Poll BIST_STATUS until DONE (bit 1) is set. BUSY (bit 0) is high
    meanwhile. The BIST takes about 2,600 clk cycles.
-4. Read FAIL (bits 13:8), one bit a face in the order xp, xn, yp, yn, zp, zn.
+4. Take FAIL (bits 13:8) from the read that showed DONE, one bit a face in the
+   order xp, xn, yp, yn, zp, zn.
 
 The core drops a start while an exchange or a BIST runs and sets REJECTED in
 STATUS. A taken start clears DONE and FAIL. A core reset clears BIST_STATUS.

@@ -34,7 +34,7 @@ port                        dir    width    meaning
 ``grid_wr_ready``           in     1        write accepted when both high
 ``apb_psel`` ...            in              APB3 slave, 12-bit address, 32-bit data
 ``apb_prdata``              out    32       read data
-``apb_pready``              out    1        low in the APB reset and 3 pclk after it
+``apb_pready``              out    1        low in the APB reset and 4 pclk after it
 ``apb_pslverr``             out    1        error response, see the register map
 ``scan_en``                 in     1        scan shift enable
 ``scan_mode``               in     1        test mode: bypasses reset synchronizers
@@ -78,16 +78,24 @@ loop of 14 cycles with no loss of throughput: our transmit share (4) plus up to
 10 in the PHY, or our receive share (3) plus up to 11. A longer loop slows the
 exchange.
 
-A flit that arrives while the engine is in reset is dropped. Flits that arrive
-before the exchange starts wait in the FIFO, and their credits are returned once
-the exchange runs.
+A flit that arrives while the engine is in reset is dropped. The link ports
+leave the core reset 4 clk cycles after ``rst_n`` rises: the fourth clk edge
+that samples ``rst_n`` high is the first at which a port takes a flit on
+``rx_valid`` or a credit on ``tx_credit`` (two synchronizer stages at the top,
+the partition's reset register, then the pin registers). A flit or credit
+before then is dropped, so the PHYs send none. Flits taken before the exchange
+starts wait in the FIFO, and their credits are returned once the exchange
+runs.
 
 Grid-memory contract
 --------------------
 
 - A read request is accepted in a cycle with ``grid_rd_req_valid`` and
   ``grid_rd_req_ready`` high. The memory answers reads in request order, at any
-  latency, each answer a cycle with ``grid_rd_valid`` and ``grid_rd_ready`` high.
+  latency, and an answer comes at the earliest in the cycle after its request
+  is accepted. Only a cycle with ``grid_rd_valid`` and ``grid_rd_ready`` both
+  high is an answer. The memory need not hold ``grid_rd_valid`` until
+  ``grid_rd_ready`` rises, and may lower it before then.
 - A write is accepted in a cycle with ``grid_wr_valid`` and ``grid_wr_ready``
   high. A read accepted after a write to the same word was accepted returns the
   written data.
@@ -141,12 +149,15 @@ APB registers
 -------------
 
 The registers are in the pclk domain. ``apb_pready`` is low during the APB
-reset and for 3 pclk cycles after ``presetn`` rises (two synchronizer stages and
-one more register, so that no access uses a decode made in reset); an access in
+reset and for 4 pclk cycles after ``presetn`` rises: two synchronizer stages,
+then two ready registers. The status synchronizers are cleared in the APB reset
+and refill at the first edge after it, and the second ready register makes sure
+that every access is answered from a decode of the refilled status. An access in
 that time is served with wait states. After that every access completes without
 wait states, with its response from flops. An access to an address not listed, a
 write to a read-only register, or a command refused as below, ends with
-``apb_pslverr`` high and changes nothing.
+``apb_pslverr`` high and changes nothing. A read of CTRL or BIST_CTRL returns 0.
+Bits outside the fields below read as 0 and are ignored on a write.
 
 ======= ============= ====== ============ ==============================================
 offset  name          access reset        fields
@@ -167,24 +178,39 @@ command to the core through a request and acknowledge handshake; the write
 itself completes at once. A command write is refused with ``pslverr`` when no
 bit or more than one bit is set, while a previous command is still in the
 handshake (CMD_PENDING), or while the core is in reset (CORE_IN_RESET). The
-handshake takes about 2 pclk and 4 clk cycles.
+handshake takes about 2 pclk and 4 clk cycles. Once ``apb_pready`` is high,
+CORE_IN_RESET reads 1 in every STATUS read while the core is in reset, except
+just after ``rst_n`` falls, while the flag crosses (Requests that meet, below).
 
-Only CTRL bits 1:0 and BIST_CTRL bit 0 are command bits; other bits are
-ignored. The command carries the value of FACE_ENABLE at the time of the CTRL
-write.
+The command carries the value of FACE_ENABLE at the time of the CTRL write.
 
-In the core, START_FOLD or START_UNFOLD starts an exchange when no exchange or
-BIST is running; otherwise the command is dropped and REJECTED is set. BIST
-START likewise starts all six face BISTs only when no exchange and no BIST is
-running. The core keeps the command's face enables until the exchange is done
-or the core is reset, so a later FACE_ENABLE write or an APB reset does not
-change a running exchange. Every command that is taken, BIST included, clears
-REJECTED, FOLD_DONE and UNFOLD_DONE; BIST START also clears BIST DONE and FAIL.
-STATUS.BUSY covers exchanges only.
+In the core, START_FOLD or START_UNFOLD starts an exchange, and BIST START
+starts all six face BISTs, only when the core flags behind STATUS.BUSY and
+BIST_STATUS.BUSY are both low. Otherwise the command is dropped and REJECTED is
+set. Each BUSY falls one clk cycle after its DONE rises, so a command that
+reaches the core in that cycle is refused although the exchange or BIST has
+ended. Software cannot see BUSY low any earlier. The core keeps the command's
+face enables until the exchange is done or the core is reset, so a later
+FACE_ENABLE write or an APB reset does not change a running exchange. Every
+command that is taken, BIST included, clears REJECTED, FOLD_DONE and
+UNFOLD_DONE; BIST START also clears BIST DONE and FAIL. STATUS.BUSY covers
+exchanges only.
 
 Status bits are synchronized into the pclk domain bit by bit, so STATUS and
-BIST_STATUS show core values 2 to 3 pclk cycles late. BUSY rises no later than
-CMD_PENDING falls.
+BIST_STATUS show core values 2 to 3 pclk cycles late. Where software reads one
+bit as a sign of another, the core changes the two a clk cycle apart, so a read
+sees them in order:
+
+- a STATUS read that shows BUSY low after an exchange also shows its FOLD_DONE
+  or UNFOLD_DONE;
+- a BIST_STATUS read that shows DONE also shows every FAIL bit of that BIST,
+  and one that shows BUSY low after a BIST also shows DONE;
+- the BUSY bit that a started command sets, or REJECTED for a refused one,
+  reads high no later than CMD_PENDING reads low.
+
+Bits that change on the same clk edge can be seen apart for one read. For
+example, at a start BUSY rises on the edge that clears FOLD_DONE, so one read
+can show both high or both low.
 
 Requests that meet
 ------------------
@@ -206,17 +232,22 @@ APB reset while a command is pending     the command may be taken or dropped (or
                                          and does nothing; software reads STATUS after
                                          the reset
 core reset while a command is pending    the command is dropped and acknowledged
+command written just after ``rst_n``     CORE_IN_RESET reads 1 only 2 to 3 pclk cycles
+falls                                    after ``rst_n`` falls. A command written before
+                                         then completes on APB without ``pslverr``, and
+                                         the core drops it as a command pending at a core
+                                         reset, without setting REJECTED
 core reset during an exchange            exchange aborted; STATUS reads 0 but
                                          CORE_IN_RESET while it lasts
 APB access in the first cycle after      served with wait states until ``apb_pready`` rises
-``presetn`` rises                        (3 pclk cycles); STATUS shows 0 until its
-                                         synchronizers refill
+``presetn`` rises                        (4 pclk cycles), then answered from the refilled
+                                         status synchronizers. If the core is in reset,
+                                         CORE_IN_RESET reads 1 and a command gets
+                                         ``pslverr``
 APB access in the first cycle after      CORE_IN_RESET still reads 1 for up to 3 pclk
-the core reset ends                      cycles; a command then gets ``pslverr``. When both
-                                         resets end together, CORE_IN_RESET can read 0
-                                         while the core is still in reset; a START then
-                                         completes on APB and the core drops it without
-                                         setting REJECTED
+the core reset ends                      cycles, and a command then gets ``pslverr``
+command in the clk cycle after DONE      refused and REJECTED set, because BUSY falls one
+rises                                    cycle after DONE
 start in the first cycle after the       runs normally; reads outstanding before the
 core reset is seen to end                reset never answer
 two forwarded words for one port         cannot occur: one release a cycle, each with a

@@ -175,9 +175,15 @@ The streams of one exchange, for each face in its pass:
 
 - send: the face's send region in its send order, without the block, as stages;
 - add (fold): the target cubes in receive order, without the forwarded tail,
-  each only after the face has reported that position received;
-- copy (unfold): every received position in arrival order;
+  each only after the face has reported that position received, and written
+  in that order;
+- copy (unfold): every received position in arrival order, and written in
+  that order;
 - release: one word of B's block for each grant, as above.
+
+The order holds because a face's results all take the same path and latency
+into the write buffer, which is first in, first out. Writes of different faces
+interleave.
 
 Releases have priority, then adds and copies, then sends, and faces of one
 stream class are served in turn. A data word entering the result path (add or
@@ -188,8 +194,10 @@ columns reach the write buffer after different latencies; the sequencer holds a
 word whose arrival slot is taken.
 
 An exchange is done when every face has sent all its words, every add or copy
-has been written, and the grid port has accepted every write. STATUS then shows
-done and the sequencer drops ``ctl_active``.
+has been written, the grid port has accepted every write, and every read of
+the exchange has been answered. The exchange controller then sets FOLD_DONE or
+UNFOLD_DONE and drops ``ctl_active`` on one edge, and lowers STATUS.BUSY one
+cycle later.
 
 Budget
 ------
@@ -229,7 +237,9 @@ over a transmit read of the transmit half in the same cycle.
 Add. Eight 32-bit lanes with wrapping add; in the unfold, or on a copy, the
 received word passes through unchanged. A disabled face (``ctl_enable`` low)
 takes its received words as zero, reports every position received without
-waiting for the link, sends nothing and grants its block at once.
+waiting for the link, sends nothing and grants its block at once. The
+sequencer does not see the enables, so the send stream of a disabled face
+still reads the grid. The face stages those words and never sends them.
 
 Face pipelines, counted from the cycle in which a signal is at the face pin:
 
@@ -251,7 +261,7 @@ behind the partition clock gate, which opens for ``ctl_active``, a running
 BIST and while the partition is in reset, so that synchronous reset clears the
 gated flops. Each slab half has its own clock gate, open when the half is
 accessed. ``tx_valid`` and ``rx_credit`` are low before the partition gate
-closes, because the sequencer drops ``ctl_active`` only after every face reports
+closes, because ``ctl_active`` falls only after every face reports
 ``ctl_tx_done``.
 
 Top
@@ -305,6 +315,13 @@ An APB reset alone returns the registers to their defaults and leaves a running
 exchange alone: the core copied the face enables at the start command. Its
 minimum length is 4 pclk cycles.
 
+Status bits and the command acknowledge cross from clk to pclk bit by bit.
+Where the interface promises that a read sees two of them in order, the core
+changes them one clk cycle (1,000 ps) apart. Every path from the core into
+these synchronizers is bounded at 500 ps from its source clock pin, so the
+order holds while the clock arrivals at the source registers and the first
+synchronizer stages differ by less than 500 ps.
+
 Full scan: every flop but the synchronizers' stages is a scan flop (``SDFHx*``,
 so chains invert), and a chain holds the flops of one clock, so no chain needs a
 lockup. Clock gates are ``ICGx*`` with SE on ``scan_en``. The scan ports are in
@@ -330,8 +347,14 @@ are in the floorplan and power grid notes (Face partition floorplan;
 Dovecote-HXE power grid).
 
 - Clocks and modes as above, at the SS, TT and FF corners with 5% OCV.
-- SLVT cells at most 32% of the cells at each level; LVT is unrestricted, and
-  flops and the clock tree are LVT.
+- SLVT cells at most 32% of the cells at each level. LVT is unrestricted, and
+  flops are LVT. The partition's clock tree is LVT (``BUFx12_ASAP7_75t_L``).
+  The top's tree and the trunk to the partitions are SLVT
+  (``BUFx12_ASAP7_75t_SL`` and ``BUFx16f_ASAP7_75t_SL``), and its port
+  buffer, the branch buffer before each partition's pin and its delay stages
+  are LVT (``BUFx12_ASAP7_75t_L``). The 5% OCV derate of a path grows with
+  the insertion delay of its clocks, and SLVT buffers give the top's long
+  tree less insertion delay. The SLVT share stays well within the limit.
 - The partition outline is a rectangle at 53% utilization (standard cells,
   taps and macros over the core, on the final placement). The link port lies
   on its outer edge and the spine stream on the edge facing the spine.
@@ -353,44 +376,61 @@ levels settled most of its misses in the flows, the constraints and the
 testbench. A later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, and is listed here with that reason and its commit.
 
-=========== ================================ =================================
-commit      change                           reason
-=========== ================================ =================================
-950c5f4     The partition's assertions also  Sign-off's gate simulation of
-            stand down while ``rst_n`` is    the top stopped every run from a
-            low (``checks_off``), not only   random start at the first clock
-            on the reset register. No logic  edges on ``forward_in_block``:
-            reads the new signal.            the partition runs as RTL there,
-                                             and its reset register still
-                                             held its start state. With the
-                                             change all 24 items pass on
-                                             top-9's netlists.
-62c3698     The partition's checks take      The elaborated ``checks_off``
-            ``rst_n`` through plain ports    logic was removed in synthesis
-            and stand down on ``reset ||     but renumbered the cells around
-            !rst_n`` inside each assertion.  it, which moved later
-            ``checks_off`` goes.             optimizations: 17,862 cells
-                                             against 17,642. A guard around it
-                                             for synthesis is refused by
-                                             sign-off's design check.
-b4b81e1     Top registers that always equal  Sign-off's rtl check, run with
-            another or hold a constant are   no [[retimed]] entry on a trial
-            removed, each replaced by the    synthesis of 62c3698, found 194
-            register it equals or by its     RTL registers without a partner
-            constant: the read data bits     in the netlist, which had merged
-            that only the ID register sets   them or found them constant,
-            (one flop, ``read_id_held``),    and 580 next states and five
-            ``request_addr`` (the low bits   read data bits that differed
-            of ``request_entry``), the       through them. With the change
-            stream generators' own-axis      it proves every output and next
-            cube bits and, on y and z, their state with no [[retimed]]
-            loop coordinates, and the fixed  entry.
-            bits of each block source
-            position. ``grants`` moves into
-            ``g_candidate`` and the
-            dispatch targets are packed, so
-            synthesis keeps their bit names.
-=========== ================================ =================================
+============= ================================ =================================
+commit        change                           reason
+============= ================================ =================================
+950c5f4       The partition's assertions also  Sign-off's gate simulation of
+              stand down while ``rst_n`` is    the top stopped every run from a
+              low (``checks_off``), not only   random start at the first clock
+              on the reset register. No logic  edges on ``forward_in_block``:
+              reads the new signal.            the partition runs as RTL there,
+                                               and its reset register still
+                                               held its start state. With the
+                                               change all 24 items pass on
+                                               top-9's netlists.
+62c3698       The partition's checks take      The elaborated ``checks_off``
+              ``rst_n`` through plain ports    logic was removed in synthesis
+              and stand down on ``reset ||     but renumbered the cells around
+              !rst_n`` inside each assertion.  it, which moved later
+              ``checks_off`` goes.             optimizations: 17,862 cells
+                                               against 17,642. A guard around it
+                                               for synthesis is refused by
+                                               sign-off's design check.
+b4b81e1       Top registers that always equal  Sign-off's rtl check, run with
+              another or hold a constant are   no [[retimed]] entry on a trial
+              removed, each replaced by the    synthesis of 62c3698, found 194
+              register it equals or by its     RTL registers without a partner
+              constant: the read data bits     in the netlist, which had merged
+              that only the ID register sets   them or found them constant,
+              (one flop, ``read_id_held``),    and 580 next states and five
+              ``request_addr`` (the low bits   read data bits that differed
+              of ``request_entry``), the       through them. With the change
+              stream generators' own-axis      it proves every output and next
+              cube bits and, on y and z, their state with no [[retimed]]
+              loop coordinates, and the fixed  entry.
+              bits of each block source
+              position. ``grants`` moves into
+              ``g_candidate`` and the
+              dispatch targets are packed, so
+              synthesis keeps their bit names.
+after e3fa34f ``hxe_apb_regs`` raises          The first access after an APB
+              ``apb_pready`` through a second  reset was answered from a decode
+              ready register                   made while the status
+              (``ready_first``), 4 pclk cycles synchronizers' second stage was
+              after ``presetn`` rises instead  still clear. CORE_IN_RESET then
+              of 3.                            read 0 while the core was in
+                                               reset, and a command was accepted
+                                               on APB and lost in the core.
+after e3fa34f ``hxe_exchange_ctrl`` drives     BUSY falling and DONE rising on
+              STATUS.BUSY and BIST_STATUS.BUSY one edge crossed on separate
+              from flags of their own          synchronizers, so one read could
+              (``exchange_busy``,              show BUSY low and DONE low.
+              ``bist_busy``). They rise with
+              the running flags and fall one
+              clk cycle after the DONE bit
+              rises. The core takes a command
+              only when both are low.
+============= ================================ =================================
 
 With 62c3698 the partition synthesizes to the same netlist as the RTL before
 950c5f4, 17,642 cells, identical but for source-line attributes (trial

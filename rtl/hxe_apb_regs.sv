@@ -120,8 +120,12 @@ module hxe_apb_regs (
   // ACCESS REGISTERS
   // The response is decoded in every cycle from the address, which APB holds
   // from the setup phase to the end of the access, and is presented from
-  // flops. A pready flop one cycle behind the reset keeps the first access
-  // after reset from using a decode made in reset.
+  // flops. The status synchronizers' second stage is clear in the APB reset
+  // and refills at the first edge after it, so the response flops first hold
+  // a decode of the refilled status at the second edge. pready rises there,
+  // two registers behind the reset, and no access is answered or command sent
+  // from a decode made in reset or from the cleared synchronizers.
+  logic        ready_first;
   logic        ready;
   logic        error_held;
   logic        command_held;
@@ -133,6 +137,7 @@ module hxe_apb_regs (
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
+      ready_first <= 1'b0;
       ready <= 1'b0;
       error_held <= 1'b0;
       command_held <= 1'b0;
@@ -141,7 +146,8 @@ module hxe_apb_regs (
       read_high_held <= '0;
       read_id_held <= 1'b0;
     end else begin
-      ready <= 1'b1;
+      ready_first <= 1'b1;
+      ready <= ready_first;
       error_held <= error;
       command_held <= command_write & !error;
       face_enable_held <= apb_pwrite & hit_face_enable;

@@ -42,13 +42,21 @@ module hxe_exchange_ctrl
   assign command_fold = command_payload[6];
   assign command_any = command_bist | command_unfold | command_fold;
 
-  logic bist_running;
+  logic exchange_busy;
+  logic bist_busy;
 
-  assign idle = !ctl_active & !bist_running;
+  // The status busy flags cover the running flags (set on the same edge,
+  // cleared one edge later), so the core takes a command only when the
+  // status shows no exchange and no BIST.
+  assign idle = !exchange_busy & !bist_busy;
   assign accept = command_take & command_any & idle;
   assign refuse = command_take & command_any & !idle;
 
   // EXCHANGE STATE
+  // STATUS.BUSY (exchange_busy) falls one edge after FOLD_DONE or UNFOLD_DONE
+  // rises, so that a reader who sees BUSY low through the synchronizers also
+  // sees the done bit; ctl_active, which the partitions use, falls with the
+  // done bit.
   logic rejected;
   logic fold_done;
   logic unfold_done;
@@ -59,6 +67,7 @@ module hxe_exchange_ctrl
       ctl_unfold <= 1'b0;
       ctl_active <= 1'b0;
       ctl_enable <= '0;
+      exchange_busy <= 1'b0;
       rejected <= 1'b0;
       fold_done <= 1'b0;
       unfold_done <= 1'b0;
@@ -71,6 +80,11 @@ module hxe_exchange_ctrl
       end
       if (refuse) begin
         rejected <= 1'b1;
+      end
+      if (accept && !command_bist) begin
+        exchange_busy <= 1'b1;
+      end else if (fold_done || unfold_done) begin
+        exchange_busy <= 1'b0;
       end
       if (accept && !command_bist) begin
         ctl_active <= 1'b1;
@@ -107,10 +121,15 @@ module hxe_exchange_ctrl
   assign bist_finish = bist_running & !bist_finished & (&bist_busy_seen) & (&bist_done_face) & !(|bist_busy_face);
 
   // The fail flags are set a cycle before DONE, so that a reader who sees
-  // DONE through the synchronizers also sees the flags.
+  // DONE through the synchronizers also sees the flags, and BIST_STATUS.BUSY
+  // (bist_busy) falls a cycle after DONE rises, so that a reader who sees
+  // BUSY low also sees DONE.
+  logic bist_running;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_start <= 1'b0;
+      bist_busy <= 1'b0;
       bist_running <= 1'b0;
       bist_busy_seen <= '0;
       bist_finished <= 1'b0;
@@ -119,6 +138,11 @@ module hxe_exchange_ctrl
     end else begin
       bist_start <= accept & command_bist;
       bist_finished <= bist_finish;
+      if (accept && command_bist) begin
+        bist_busy <= 1'b1;
+      end else if (bist_done) begin
+        bist_busy <= 1'b0;
+      end
       if (accept && command_bist) begin
         bist_running <= 1'b1;
         bist_busy_seen <= '0;
@@ -146,7 +170,7 @@ module hxe_exchange_ctrl
     end
   end
 
-  assign exchange_status = {rejected, unfold_done, fold_done, ctl_active};
-  assign bist_status = {bist_fail, bist_done, bist_running};
+  assign exchange_status = {rejected, unfold_done, fold_done, exchange_busy};
+  assign bist_status = {bist_fail, bist_done, bist_busy};
 
 endmodule

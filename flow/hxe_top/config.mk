@@ -14,7 +14,7 @@ export SYNTH_BLACKBOXES = hxe_face
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # LIBRARIES
-# LVT gives the flops and the clock tree; SLVT is left for the paths that need it.
+# LVT gives the flops; SLVT is left for the paths and the clock tree buffers that need it.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 

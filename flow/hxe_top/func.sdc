@@ -88,8 +88,8 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous. Every path between them ends in a two-flop
 # synchronizer or in a register that a synchronized handshake enables, so each
-# is bounded to one core cycle regardless of clock latency, and has no hold
-# check.
+# is bounded regardless of clock latency (one core cycle from APB to core,
+# half of one from core to APB, as below), and has no hold check.
 
 # APB command request toggle, into its core synchronizer
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] \
@@ -102,12 +102,21 @@ set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_cmd_sync.payload*}]
   -to [get_clocks clk]
 set_false_path -hold -from [get_cells {u_cmd_sync.payload*}] -to [get_clocks clk]
 
+# Core to APB: the status bits and the command acknowledge cross bit by bit,
+# and the RTL keeps the orders that software relies on by a lead of one clk
+# cycle (1,000 ps): BIST FAIL before BIST DONE, a DONE bit before its BUSY
+# falls, BUSY and REJECTED before the acknowledge. A pclk edge can split two
+# such changes the wrong way only if their arrivals at the first stages differ
+# by more than the lead. Each path is bounded at 500 ps from its source clock
+# pin, which leaves 500 ps for the clock arrival spread of the source
+# registers and of the first stages (the status order check allows 200 ps).
+
 # core acknowledge, into its APB synchronizer
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] \
+set_max_delay 500 -ignore_clock_latency -from [get_clocks clk] \
   -to [get_cells {u_cmd_sync.u_acknowledge_sync.meta*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_cmd_sync.u_acknowledge_sync.meta*}]
 
 # exchange, BIST and reset status, synchronized bit by bit into the APB domain
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] \
+set_max_delay 500 -ignore_clock_latency -from [get_clocks clk] \
   -to [get_cells {u_apb_regs.u_status_sync.meta*}]
 set_false_path -hold -from [get_clocks clk] -to [get_cells {u_apb_regs.u_status_sync.meta*}]
