@@ -72,7 +72,7 @@ $(FACE)/8_route.spef: $(FACE)/8_route.odb $(call stamps,$(FACE_FLOW)/extract.tcl
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(OPENROAD) $(FACE_FLOW)/extract.tcl 2>&1 | tee $(FACE)/logs/8_extract.log
 
 # The ECO stage repairs what extraction shows on the routed database, or passes it on unchanged.
-$(FACE)/9_final.odb: $(FACE)/8_route.odb $(FACE)/8_route.spef $(call stamps,$(FACE_FLOW)/eco.tcl)
+$(FACE)/9_final.odb: $(FACE)/8_route.odb $(FACE)/8_route.spef $(call stamps,$(FACE_FLOW)/eco.tcl) $(call stamps,$(FACE_FLOW)/eco_route.tcl)
 	$(OPENROAD) $(FACE_FLOW)/eco.tcl 2>&1 | tee $(FACE)/logs/9_eco.log
 
 $(FACE)/final/final.odb: $(FACE)/9_final.odb
