@@ -103,6 +103,7 @@ module hxe_exchange_ctrl
   // BIST STATE
   // A face's done flag from the last run stays up until it sees the new
   // start, so a run ends only after every face has shown busy.
+  logic             bist_running;
   logic [FACES-1:0] bist_busy_seen;
   logic [FACES-1:0] bist_busy_face;
   logic [FACES-1:0] bist_done_face;
@@ -124,8 +125,6 @@ module hxe_exchange_ctrl
   // DONE through the synchronizers also sees the flags, and BIST_STATUS.BUSY
   // (bist_busy) falls a cycle after DONE rises, so that a reader who sees
   // BUSY low also sees DONE.
-  logic bist_running;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_start <= 1'b0;
