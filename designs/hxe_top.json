@@ -72,7 +72,7 @@
       "+test=stalls +seed=2",
       "+test=neighbors +seed=3",
       "+test=reset_core +seed=1",
-      "+test=reset_apb +seed=2",
+      "+test=reset_apb,first_access_core_reset,first_access_core_running +seed=2",
       "+test=resets +seed=3",
       "+test=bist +seed=1",
       "+test=registers +seed=1",

@@ -72,7 +72,7 @@ has its own reset.
 
 **APB.** The driver runs transfers back to back, with no wait states
 expected. The first access after an APB reset drives its setup phase in the
-cycle in which ``presetn`` rises.
+cycle in which ``presetn`` rises and waits for ``apb_pready``.
 
 Every model samples the design's outputs on the rising edge and drives its
 inputs on the falling edge. Inputs that changed on the sampling edge itself
@@ -121,8 +121,9 @@ At the ports, in every run:
   synchronizer stages and the ready's own register);
 - between the done status and the next start command, no flit, credit or grid
   request, although early neighbors fill the receive FIFOs;
-- ``apb_pready`` high outside the APB reset and its synchronizer edges,
-  and ``pslverr`` exactly where the register map asks for it.
+- ``apb_pready`` high from the fifth pclk edge after ``presetn`` rises (two
+  synchronizer stages and two ready registers), and ``pslverr`` exactly where
+  the register map asks for it.
 
 Figures
 -------
@@ -147,57 +148,74 @@ Runs
 ----
 
 The bench's plusargs in ``designs/hxe_top.json`` are the entries of this table.
+A ``+test`` value can name several runs, separated by commas, which then follow
+one another after one power-on reset. Sign-off takes at most twelve runs, so
+the two first-access runs share an entry with reset_apb
+(``+test=reset_apb,first_access_core_reset,first_access_core_running +seed=2``).
 
-============================== ======== ==========================================================
-plusargs                       covers   what the run does
-============================== ======== ==========================================================
-``+test=workload +seed=1``     R5, R9   Fold and unfold at G = 20, PHY delays 2, no flight.
-                                        Prints the figures and fails above 5,000 cycles.
-``+test=g40 +seed=2``          R5, R9   The same at G = 40, within 5,000 cycles, then a pair
-                                        at G = 100, past the 64-entry tag queue.
-``+test=flight +seed=3``       R10      Baseline span, then flight F = 100 on every link. The
-                                        rise must lie between F and 6F plus 60 cycles.
-``+test=loop +seed=1``         R10      Baseline span, then the longest loops that the depth
-                                        covers, 2 x ``RX_FIFO_DEPTH`` cycles on both sides.
-                                        Rise at most 60 cycles.
-``+test=stalls +seed=2``       R3, R4,  Grid readies in stall patterns, read data held back,
-                               R8, S4   jittered latency, neighbor gaps of 30%, credits delayed
-                                        1 to 31 cycles. yp's credits held 800 cycles in
-                                        unfold y. Then a pair at G = 1 with credits held 60
-                                        cycles at every pass end.
-``+test=neighbors +seed=3``    R2       Each neighbor starts up to 1,000 cycles early or late,
-                                        drawn per face and exchange. Credits of the last
-                                        ``RX_FIFO_DEPTH`` flits of every pass held 200 cycles.
-``+test=reset_core +seed=1``   R7       Core reset during add x with at least 4 grid reads
-                                        outstanding, then during the unfold. In the reset:
-                                        STATUS reads CORE_IN_RESET alone, a command gets
-                                        ``pslverr``, FACE_ENABLE keeps its value. The start is
-                                        written until taken from the first cycle after the
-                                        reset, within 3 tries, and the exchange is checked.
-``+test=reset_apb +seed=2``    S5       APB reset in mid-fold and in an unfold with yp
-                                        disabled. The access in the first cycle after the reset
-                                        reads FACE_ENABLE 0x3F, the exchange keeps its copy.
-``+test=resets +seed=3``       R1, S1,  Resets at their minimum length (core 100 + F + S =
-                               S2       128 cycles with F = 20, APB 4 pclk): core, APB and both,
-                                        at a random point of a fold, with links released up to
-                                        the minimum length apart and stale flits and credits
-                                        sent into the reset. Then each kind in each of the 30
-                                        clk cycles after a start command. Ends with a full
-                                        exchange whose first credits are held 100 cycles, so a
-                                        credit kept through a reset would show.
-``+test=bist +seed=1``                  Core reset during BIST clears BIST_STATUS. A full BIST
-                                        on all 24 macros: BUSY seen, then DONE with no FAIL
-                                        within 10% of the stated 2,600 cycles, and a start
-                                        command during it sets REJECTED. A fold follows.
-``+test=registers +seed=1``             Reset values, unlisted addresses, writes to read-only
-                                        registers, refused commands, a command behind a command
-                                        (CMD_PENDING), FACE_ENABLE cleared and commands refused
-                                        (REJECTED) during a checked fold, STATUS at done.
-``+test=disabled +seed=2``              Fold with xp disabled, then unfold with yp disabled;
-                                        fold with zn disabled, then a full unfold. The
-                                        neighbor on a disabled face sends nothing, and no flit
-                                        may leave that face.
-============================== ======== ==========================================================
+====================================== ======== ==========================================================
+plusargs                               covers   what the run does
+====================================== ======== ==========================================================
+``+test=workload +seed=1``             R5, R9   Fold and unfold at G = 20, PHY delays 2, no flight.
+                                                Prints the figures and fails above 5,000 cycles.
+``+test=g40 +seed=2``                  R5, R9   The same at G = 40, within 5,000 cycles, then a pair
+                                                at G = 100, past the 64-entry tag queue.
+``+test=flight +seed=3``               R10      Baseline span, then flight F = 100 on every link. The
+                                                rise must lie between F and 6F plus 60 cycles.
+``+test=loop +seed=1``                 R10      Baseline span, then the longest loops that the depth
+                                                covers, 2 x ``RX_FIFO_DEPTH`` cycles on both sides.
+                                                Rise at most 60 cycles.
+``+test=stalls +seed=2``               R3, R4,  Grid readies in stall patterns, read data held back,
+                                       R8, S4   jittered latency, neighbor gaps of 30%, credits delayed
+                                                1 to 31 cycles. yp's credits held 800 cycles in
+                                                unfold y. Then a pair at G = 1 with credits held 60
+                                                cycles at every pass end.
+``+test=neighbors +seed=3``            R2       Each neighbor starts up to 1,000 cycles early or late,
+                                                drawn per face and exchange. Credits of the last
+                                                ``RX_FIFO_DEPTH`` flits of every pass held 200 cycles.
+``+test=reset_core +seed=1``           R7       Core reset during add x with at least 4 grid reads
+                                                outstanding, then during the unfold. In the reset:
+                                                STATUS reads CORE_IN_RESET alone, a command gets
+                                                ``pslverr``, FACE_ENABLE keeps its value. The start is
+                                                written until taken from the first cycle after the
+                                                reset, within 3 tries, and the exchange is checked.
+``+test=reset_apb +seed=2``            S5       APB reset in mid-fold and in an unfold with yp
+                                                disabled. The access in the first cycle after the reset
+                                                reads FACE_ENABLE 0x3F, the exchange keeps its copy.
+``+test=first_access_core_reset``               With ``rst_n`` held low, an APB reset of 4 pclk cycles,
+                                                and in the cycle in which ``presetn`` rises a write of
+                                                0x1 to CTRL, a write of 0x1 to BIST_CTRL, or STATUS
+                                                reads for 10 pclk cycles. Each write must end with
+                                                ``pslverr`` and every read show CORE_IN_RESET alone.
+                                                ``rst_n`` rises 10 pclk cycles after the access, and
+                                                STATUS and BIST_STATUS must then read 0 with the ports
+                                                quiet. The core reset starts 4 pclk cycles ahead of
+                                                the APB reset, then together with it.
+``+test=first_access_core_running``             The core running, an APB reset alone, then START_FOLD
+                                                as the first access after it: no ``pslverr``, and the
+                                                fold is checked in full. The same for BIST START,
+                                                which must end with DONE and no FAIL.
+``+test=resets +seed=3``               R1, S1,  Resets at their minimum length (core 100 + F + S =
+                                       S2       128 cycles with F = 20, APB 4 pclk): core, APB and both,
+                                                at a random point of a fold, with links released up to
+                                                the minimum length apart and stale flits and credits
+                                                sent into the reset. Then each kind in each of the 30
+                                                clk cycles after a start command. Ends with a full
+                                                exchange whose first credits are held 100 cycles, so a
+                                                credit kept through a reset would show.
+``+test=bist +seed=1``                          Core reset during BIST clears BIST_STATUS. A full BIST
+                                                on all 24 macros: BUSY seen, then DONE with no FAIL
+                                                within 10% of the stated 2,600 cycles, and a start
+                                                command during it sets REJECTED. A fold follows.
+``+test=registers +seed=1``                     Reset values, unlisted addresses, writes to read-only
+                                                registers, refused commands, a command behind a command
+                                                (CMD_PENDING), FACE_ENABLE cleared and commands refused
+                                                (REJECTED) during a checked fold, STATUS at done.
+``+test=disabled +seed=2``                      Fold with xp disabled, then unfold with yp disabled;
+                                                fold with zn disabled, then a full unfold. The
+                                                neighbor on a disabled face sends nothing, and no flit
+                                                may leave that face.
+====================================== ======== ==========================================================
 
 In the sweep of ``resets``, either outcome of a command caught by a reset is
 accepted, since the interface leaves it open for the APB reset and does not
@@ -216,28 +234,38 @@ own send-order tables against the vectors before it relies on them.
 Results
 -------
 
-On the RTL of this commit every run passes:
+On the RTL of 7efdad5, with the bench as changed for the first-access runs,
+every run passes. The figures of workload, stalls and reset_apb moved by up to 20 cycles with
+the mend, because BUSY now falls a cycle after DONE and the polling then sees
+the end one read later. Stalls' unfold then meets other stall patterns.
 
-================ ====================================================================
-run              figures and notes
-================ ====================================================================
-workload         exchange 4,300 cycles (fold 2,700, unfold 1,600); peak window
-                 442 to 1,521 ns
-g40              exchange 4,520 cycles (fold 2,900, unfold 1,620); at G = 100 7,220
-flight           baseline span 4,268 cycles, rise 248 at F = 100 (2.5F)
-loop             14-cycle loops on both sides: rise 43 cycles
-stalls           fold 4,500 and unfold 2,940 cycles in the first pair
-neighbors        fold 3,960, unfold 2,420 cycles
-reset_core       start taken on the second write after each reset
-reset_apb        fold 2,700, unfold with yp disabled 1,560 cycles
-resets           every command survives an APB reset alone, none a core reset
-bist             DONE with no FAIL 2,620 cycles after the command
-registers        fold with FACE_ENABLE cleared mid-exchange: 2,718 cycles
-disabled         fold without xp or zn 2,660, unfold without yp 1,560 cycles
-================ ====================================================================
+========================== ====================================================================
+run                        figures and notes
+========================== ====================================================================
+workload                   exchange 4,320 cycles (fold 2,720, unfold 1,600); peak window 442 to
+                           1,521 ns
+g40                        exchange 4,520 cycles (fold 2,900, unfold 1,620); at G = 100 7,220
+flight                     baseline span 4,268 cycles, rise 248 at F = 100 (2.5F)
+loop                       14-cycle loops on both sides: rise 43 cycles
+stalls                     fold 4,520 and unfold 2,580 cycles in the first pair
+neighbors                  fold 3,960, unfold 2,420 cycles
+reset_core                 start taken on the second write after each reset
+reset_apb                  fold 2,710, unfold with yp disabled 1,550 cycles
+first_access_core_reset    every START and BIST START gets ``pslverr``, every STATUS read 0x10,
+                           nothing runs. On e3fa34f it failed with 6 errors: each command
+                           completed without ``pslverr``, and the first STATUS read returned
+                           0x00
+first_access_core_running  fold 2,720 cycles, BIST DONE with no FAIL after 2,620 cycles. It
+                           passes on e3fa34f too (fold 2,700 cycles)
+resets                     every command survives an APB reset alone, none a core reset
+bist                       DONE with no FAIL 2,620 cycles after the command
+registers                  fold with FACE_ENABLE cleared mid-exchange: 2,718 cycles
+disabled                   fold without xp or zn 2,660, unfold without yp 1,560 cycles
+========================== ====================================================================
 
-Sign-off's checks of the bench at this commit, at the top and for the face
-(instance ``dut.u_face_xp``):
+Sign-off's coverage and mutant checks of the bench, at the top and for the
+face (instance ``dut.u_face_xp``), were last run before the mend and the
+first-access runs:
 
 ========== ============================= =============================
 check      hxe_top                       hxe_face
@@ -335,6 +363,89 @@ The others change nothing at the top's ports, for these reasons:
 - Mutant 109 sends a ``ctl_received`` pulse at the second edge of a core reset,
   into a sequencer that the same reset clears for at least the minimum length.
 
+Status order bench
+------------------
+
+``tests/cases/status_order_tb.sv`` holds ``hxe_apb_regs``, ``hxe_cmd_sync``
+and ``hxe_exchange_ctrl`` (with ``hxe_sync`` and ``hxe_pkg``), connected as in
+the top. It checks the orders that software relies on when it reads status
+bits that cross from clk to pclk one by one (interface, section APB
+registers). ``make check-status-order`` builds it in Verilator and runs it, and
+CI runs that target. The script reads both core-to-APB bounds from
+``flow/hxe_top/func.sdc``, the ``set_max_delay`` into
+``u_apb_regs.u_status_sync.meta*`` and the one into
+``u_cmd_sync.u_acknowledge_sync.meta*``. It fails when either is missing or
+given twice, or when the SDC's time unit is not ps. ``STATUS_ORDER_SDC`` names
+another SDC.
+
+Each of the 13 status bits and the acknowledge reaches its first synchronizer
+stage after a transport delay of its own, from 0 to the bound plus 200 ps of
+clock arrival spread. The acknowledge stage is inside ``hxe_cmd_sync``, so the
+bench forces its input from a delayed copy of the acknowledge register. In
+each trial one profile puts the leading bit of each ordered pair at the
+largest delay and the lagging bit at 0. The other bits take random delays.
+
+======= =========================================== ==============================
+profile at the bound plus 200 ps                     at 0
+======= =========================================== ==============================
+start   STATUS.BUSY, REJECTED, BIST_STATUS.BUSY     acknowledge
+end     FOLD_DONE, UNFOLD_DONE, BIST_STATUS.DONE    STATUS.BUSY, BIST_STATUS.BUSY
+fail    every BIST_STATUS.FAIL bit                  BIST_STATUS.DONE
+======= =========================================== ==============================
+
+The bench drives ``exchange_done`` and the faces' BIST busy, done and fail
+inputs, and sends every command through APB. A trial is a fold or an unfold
+(start and end profiles) or a BIST (all three). In the start profile a second
+START follows and is refused. pclk runs at a tenth of clk, with a phase that
+is set anew for each trial. The clk edge at which the bench's end input is first
+sampled is placed from 0.0125 to 4.9625 ns, in 50 ps steps, ahead of a pclk
+edge, so pclk edges fall between every two arrivals that can be reversed.
+Each placement runs twice, one pclk cycle apart, because back-to-back reads
+answer from every second pclk cycle only. That makes 1,400 trials and 280 us
+of simulated time.
+
+Every read is checked:
+
+- a STATUS read that shows BUSY low after the exchange was seen busy also
+  shows its FOLD_DONE or UNFOLD_DONE;
+- a BIST_STATUS read that shows DONE shows exactly the FAIL bits that the faces
+  reported, and one that shows BUSY low shows DONE;
+- after a START, the first STATUS read with CMD_PENDING low shows BUSY, or
+  REJECTED for a refused START. After BIST START, the BIST_STATUS read that
+  follows that STATUS read shows BUSY.
+
+The run also counts the pclk edges at which the first stages held a pair out
+of order, whether or not a read saw it.
+
+Results, with the RTL before the mend (e3fa34f) and after it (7efdad5), each
+with the bound of its own SDC and with the other's:
+
+========= ======= ====== ============================================= ===========
+RTL       bound   result reads out of order                             pclk edges
+========= ======= ====== ============================================= ===========
+e3fa34f   1000 ps FAIL   72 BUSY low without DONE, 4 DONE without FAIL 152
+e3fa34f   500 ps  FAIL   42 BUSY low without DONE                      84
+7efdad5   1000 ps FAIL   12 BUSY low without DONE, 4 DONE without FAIL 32
+7efdad5   500 ps  PASS   none                                          0
+========= ======= ====== ============================================= ===========
+
+With the mend and a 1,000 ps bound the reversed reads lie where the lead of
+one cycle is less than the 1,200 ps that the bound and the spread allow (end
+placed 1.0125 to 1.1625 ns ahead of the pclk edge for the exchanges). A run
+takes about 10 s, of which the simulation takes under 1 s.
+
+The CMD_PENDING order cannot break at pclk 10 ns. The acknowledge reaches its
+first stage 4 to 5.2 ns after the pclk edge that toggled the request, and the
+next pclk edge comes 10 ns after that one. To see the check fail once, we ran
+with ``STATUS_ORDER_PLUSARGS=+pclk_ratio=5`` (pclk 5 ns, outside the
+specification): 200 reads showed CMD_PENDING low first at 1,000 ps on both
+RTLs, and none on 7efdad5 at 500 ps. The check that the forced acknowledge
+follows its delayed copy failed on every pclk edge while the force was applied
+only once, at time 0, because Verilator reads the right-hand side of a force
+only when the force is applied. Copies of ``func.sdc`` without the status
+line's ``-to`` and with ``set_units -time ns`` both ended with FAIL and exit
+status 1.
+
 Not checked
 -----------
 
@@ -342,7 +453,13 @@ Not checked
   assertion checks them; the bench sees only the resulting flits.
 - ``grid_rd_ready`` low only when the write buffer is full: the buffer is not
   visible at the ports.
-- STATUS during the 3 pclk cycles after an APB reset, beyond reading it.
+- The CMD_PENDING order of the status order bench at pclk 10 ns (see above),
+  and different rise and fall delays of one bit. The APB-to-core crossings
+  have no delay there, since they only move the clk edge that takes a
+  command, which the phase sweep covers.
+- In first_access_core_reset, a core reset that starts just before the APB
+  reset ends, while CORE_IN_RESET is still crossing (the interface leaves
+  that case to the command's outcome), and pclk phases other than seed 2's.
 - Scan: ``scan_en`` and ``scan_mode`` are held low. The scan shift simulation
   is a separate script.
 - Disabled faces other than xp and zn in the fold and yp in the unfold, and

@@ -13,9 +13,9 @@ CHANNEL_LIMIT ?= 12
 # The checks read the final databases unless told otherwise. They have no
 # prerequisites, so that a check never rebuilds a level on its way; a missing database fails it.
 .PHONY: checks check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir \
-  check-flat-timing check-floorplan-final check-bist check-view-early
+  check-flat-timing check-floorplan-final check-bist check-view-early check-status-order check-crossing-order
 checks: check-xprop check-scan check-scan-top check-slvt check-utilization check-channels check-ir check-flat-timing \
-  check-floorplan-final check-bist check-view-early
+  check-floorplan-final check-bist check-view-early check-status-order check-crossing-order
 
 check-xprop:
 	@mkdir -p $(CHECKS)/xprop
@@ -25,6 +25,33 @@ check-xprop:
 	  $(CHECK_OPENROAD) scripts/write_netlist.tcl 2>&1 | grep -E '^(netlist|FAIL|Error)'
 	scripts/check_xprop.sh $(CHECKS)/xprop $(CHECKS)/xprop/hxe_face.v $(CHECKS)/xprop/hxe_top.v 2>&1 \
 	  | tee $(CHECKS)/xprop.log
+
+# STATUS ORDER ACROSS THE CLOCKS
+# The APB registers, command crossing and exchange control in Verilator, each core-to-APB bit delayed by up
+# to its set_max_delay bound in the SDC plus 200 ps of clock spread, and the end of every exchange and BIST
+# swept against pclk in 50 ps steps. Runs in CI, in about 10 seconds.
+STATUS_ORDER_SDC ?= flow/hxe_top/func.sdc
+
+check-status-order:
+	@mkdir -p $(CHECKS)
+	scripts/check_status_order.sh $(CHECKS)/status_order $(STATUS_ORDER_SDC) 2>&1 | tee $(CHECKS)/status_order.log
+
+# CROSSING ORDER ON THE LAYOUT
+# The bench above proves the orders for arrivals at the first stages up to the SDC's bound plus 200 ps
+# apart. On the final top, at each corner, the lead bit's latest arrival less the lag bit's earliest, each
+# against its first stage's clock, must stay within that figure.
+CROSSING_TOP_SPEF ?= build/hxe_top/final/hxe_top.spef
+CROSSING_FACE_VIEWS ?= build/hxe_face/views
+
+check-crossing-order:
+	@mkdir -p $(CHECKS)/crossing_order
+	for corner in slow typical fast; do \
+	  CHECK_ODB=$(CHECK_TOP_ODB) CHECK_SPEF=$(CROSSING_TOP_SPEF) CHECK_CORNER=$$corner CHECK_SPREAD=200 \
+	    HXE_FACE_VIEWS=$(CROSSING_FACE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(CHECK_OPENROAD) scripts/check_crossing_order.tcl > $(CHECKS)/crossing_order/$$corner.log 2>&1; \
+	  status=$$?; grep -E '^(pair|PASS|FAIL|Error)' $(CHECKS)/crossing_order/$$corner.log; \
+	  grep -qE '^PASS ' $(CHECKS)/crossing_order/$$corner.log && [ $$status = 0 ] || exit 1; \
+	done 2>&1 | tee $(CHECKS)/crossing_order.log
 
 # SCAN_NETLIST replaces the netlist written from the database, for a netlist edited by hand.
 check-scan:

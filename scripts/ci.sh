@@ -28,6 +28,9 @@ top_group=$!
 # MODEL
 step model python3 model/test_hxe_model.py
 
+# STATUS ORDER ACROSS THE CLOCKS
+step status_order make check-status-order
+
 # PARTITION FLOW TO GLOBAL PLACEMENT
 step face_flow make ci-face
 step face_floorplan_check make check-floorplan

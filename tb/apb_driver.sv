@@ -43,12 +43,13 @@ module apb_driver (
   end
 
   // PREADY OUTSIDE RESET
-  // The first edges after presetn rises belong to the reset synchronizer.
+  // The first four edges after presetn rises belong to the reset synchronizer
+  // and the two ready registers.
   always @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       out_of_reset <= 0;
     end else begin
-      if (out_of_reset < 3)
+      if (out_of_reset < 4)
         out_of_reset <= out_of_reset + 1;
       else if (!pready)
         fail("pready low outside reset");

@@ -44,6 +44,7 @@ module hxe_top_tb;
 
   // RUN
   string  test_name;
+  string  test_names [$];
   int     seed;
   string  case_dir;
   real    clk_period;
@@ -1441,6 +1442,135 @@ module hxe_top_tb;
     enabled_exchange(1, 32'h3B, 700);
   endtask
 
+  // Core reset held from its assertion until released by hand, for runs that
+  // need the release at a point of their own.
+  task automatic hold_core_reset();
+    #(clk_period * 0.3);
+    rst_n = 1'b0;
+    for (int f = 0; f < FACES; f++)
+      link_rst_n[f] = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int f = 0; f < FACES; f++)
+      link_rst_n[f] = 1'b1;
+  endtask
+
+  // The access in the first cycle after an APB reset, with the core in reset
+  // throughout: a START or BIST START ends with pslverr and never runs, and
+  // STATUS reads CORE_IN_RESET alone. The core reset starts 4 pclk cycles
+  // before the APB reset and then together with it.
+  task automatic run_first_access_core_reset();
+    logic [31:0] value;
+    logic        error;
+    longint      reset_cycle;
+    realtime     reads_end;
+    for (int together = 0; together < 2; together++) begin
+      for (int access = 0; access < 3; access++) begin
+        reset_cycle = cycle;
+        if (together) begin
+          fork
+            hold_core_reset();
+          join_none
+        end else begin
+          hold_core_reset();
+          repeat (4)
+            @(posedge pclk);
+        end
+        apb_reset(APB_RESET_CYCLES, 1);
+
+        case (access)
+          0: begin
+            u_apb.transfer(1'b1, CTRL, START_FOLD, value, error);
+            if (!error)
+              fail("START_FOLD as the first access with the core in reset was not refused");
+          end
+          1: begin
+            u_apb.transfer(1'b1, BIST_CTRL, 32'h1, value, error);
+            if (!error)
+              fail("BIST START as the first access with the core in reset was not refused");
+          end
+          default: begin
+            reads_end = $realtime + 10 * pclk_period;
+            do begin
+              u_apb.transfer(1'b0, STATUS, 32'h0, value, error);
+              if (error)
+                fail("STATUS read with the core in reset ended with pslverr");
+              if (value !== CORE_IN_RESET)
+                fail($sformatf("STATUS %h with the core in reset, expected %h", value, CORE_IN_RESET));
+            end while ($realtime < reads_end);
+          end
+        endcase
+        repeat (10)
+          @(posedge pclk);
+        release_core_reset();
+        if (together)
+          $display("first access %0d, core reset with the APB reset: %0d clk cycles of core reset", access,
+                   cycle - reset_cycle);
+        else
+          $display("first access %0d, core reset ahead of the APB reset: %0d clk cycles of core reset", access,
+                   cycle - reset_cycle);
+
+        // Nothing may run: the ports stay quiet, and the status stays clear.
+        wait_core_ready(cycle + 2000);
+        wait_cycle(cycle + 300);
+        expect_register(STATUS, 32'h0);
+        expect_register(BIST_STATUS, 32'h0);
+      end
+    end
+  endtask
+
+  // The counterpart with the core running: a START and then a BIST START as
+  // the first access after an APB reset alone are taken and run.
+  task automatic run_first_access_core_running();
+    longint      start_cycle;
+    longint      done_cycle;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic        error;
+    bit          busy_seen;
+
+    default_setup();
+    load_grid(grid_init);
+    load_streams(0);
+    arm_links();
+    apb_reset(APB_RESET_CYCLES, 1);
+    for (int f = 0; f < FACES; f++)
+      pulse_go(f, cycle);
+    quiet = 0;
+    span_first = -1;
+    u_apb.transfer(1'b1, CTRL, START_FOLD, value, error);
+    if (error)
+      fail("START_FOLD as the first access after an APB reset was refused");
+    start_cycle = cycle;
+    wait_done(0, start_cycle + 20000, 0, 0, done_cycle);
+    $display("fold started by the first access after an APB reset: %0d cycles", done_cycle - start_cycle);
+    check_links();
+    expected_grid = grid_fold;
+    check_grid("grid after fold");
+
+    apb_reset(APB_RESET_CYCLES, 1);
+    u_apb.transfer(1'b1, BIST_CTRL, 32'h1, value, error);
+    if (error)
+      fail("BIST START as the first access after an APB reset was refused");
+    start_cycle = cycle;
+    busy_seen = 0;
+    do begin
+      register_read(BIST_STATUS, status);
+      if (status & BIST_BUSY)
+        busy_seen = 1;
+    end while (!(status & BIST_DONE) && cycle < start_cycle + 2 * BIST_MAX_CYCLES);
+    $display("BIST started by the first access after an APB reset: BIST_STATUS %h after %0d cycles", status,
+             cycle - start_cycle);
+    if (!busy_seen)
+      fail("BIST_STATUS never showed BUSY");
+    if (status !== BIST_DONE)
+      fail($sformatf("BIST_STATUS %h, expected DONE alone", status));
+    expect_register(STATUS, 32'h0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------
@@ -1506,7 +1636,16 @@ module hxe_top_tb;
     rst_n = 1'b1;
     wait_core_ready(cycle + 2000);
 
-    case (test_name)
+    // "+test=A,B" runs A and then B after one power-on reset.
+    test_names.push_back("");
+    for (int i = 0; i < test_name.len(); i++) begin
+      if (test_name[i] == ",")
+        test_names.push_back("");
+      else
+        test_names[test_names.size() - 1] = {test_names[test_names.size() - 1], test_name.substr(i, i)};
+    end
+
+    foreach (test_names[i]) case (test_names[i])
       "workload":   run_workload(20, 1);
       "g40": begin
         run_workload(40, 0);
@@ -1524,7 +1663,9 @@ module hxe_top_tb;
       "bist":       run_bist();
       "registers":  run_registers();
       "disabled":   run_disabled();
-      default:      fail($sformatf("no run named %s", test_name));
+      "first_access_core_reset":   run_first_access_core_reset();
+      "first_access_core_running": run_first_access_core_running();
+      default:      fail($sformatf("no run named %s", test_names[i]));
     endcase
     finish_run();
   end
