@@ -413,7 +413,7 @@ b4b81e1       Top registers that always equal  Sign-off's rtl check, run with
               ``g_candidate`` and the
               dispatch targets are packed, so
               synthesis keeps their bit names.
-after e3fa34f ``hxe_apb_regs`` raises          The first access after an APB
+7efdad5       ``hxe_apb_regs`` raises          The first access after an APB
               ``apb_pready`` through a second  reset was answered from a decode
               ready register                   made while the status
               (``ready_first``), 4 pclk cycles synchronizers' second stage was
@@ -421,8 +421,8 @@ after e3fa34f ``hxe_apb_regs`` raises          The first access after an APB
               of 3.                            read 0 while the core was in
                                                reset, and a command was accepted
                                                on APB and lost in the core.
-after e3fa34f ``hxe_exchange_ctrl`` drives     BUSY falling and DONE rising on
-              STATUS.BUSY and BIST_STATUS.BUSY one edge crossed on separate
+7efdad5,      ``hxe_exchange_ctrl`` drives     BUSY falling and DONE rising on
+b41bde1       STATUS.BUSY and BIST_STATUS.BUSY one edge crossed on separate
               from flags of their own          synchronizers, so one read could
               (``exchange_busy``,              show BUSY low and DONE low.
               ``bist_busy``). They rise with

@@ -45,6 +45,8 @@ rel-top1 routed, no ECO     -18.0      -1,059.3  +10.0     0         0      not 
 release  routed, links      +9.3       0         -6.3      0         0      not read   not read
 rel-eco1 ECO round 1        +9.0       0         -6.5      0         0      not read   not read
 rel-eco2 ECO round 2        +6.5       0         +0.2      0         1,979  not read   not read
+face-10  routed, GDS        +144.3     0         +7.6      0         0      not read   23,556
+top-20   routed, links      +5.5       0         +6.4      0         0      not read   not read
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -224,6 +226,14 @@ rel-eco2 ECO round 2        +6.5       0         +0.2      0         1,979  not 
 - rel-eco2: the second round (31 hold cells, 5 buffers); its router stopped
   on DRT-1231, retried in the same session and left 1,979 violations; set
   aside, not a result. See ``release_build.rst``.
+- face-10: the partition with the control inputs' hold credit removed
+  (e3fa34f), built in the release clone; its ECO routes each round in a
+  session of its own and retried DRT-1231 once (682be0d). Slack is
+  sign-off's. See ``face10_top20.rst``.
+- top-20: the top with the APB first-access and status-order repairs
+  (b41bde1) on face-10's views, in the release clone, routed to no
+  violation and through the links stage; slack is the hold stage's. See
+  ``face10_top20.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

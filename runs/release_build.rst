@@ -348,3 +348,14 @@ Changes (in ``flow/hxe_top/eco.tcl`` and the new ``flow/hxe_top/eco_route.tcl``,
 
 The first round's database from this run (``7_eco_1.odb``) stays in the build, but with ``eco.tcl``
 changed both rounds run again on the next make.
+
+A smoke start of ``eco_route.tcl`` on round 1's ``7_eco_1.odb`` (8 threads, in
+``/var/cache/hxe-build/ecoroute_smoke``) read the database and began pass 0 before its 15-minute
+time-out; no round ran to its end with the change in that session.
+
+The machine's build folders were empty at the next session, so this release build was not carried
+on. Face-10 and top-20 (``runs/face10_top20.rst``) are the release clone's builds of the repaired
+design. Face-10's ECO met DRT-1231 in the same way in its third pass, and in a session of its own on
+the same database too, so the cause lies in the database and the router rather than in the session's
+state, and the probable cause given above does not hold. The retry that unroutes the neighbours'
+nets routed face-10's round to no violation.
