@@ -131,7 +131,8 @@ on the east edge (M6) and runs at 10 ns. Both run at 5.0 ns in ``shift``.
 The top's ``clk`` tree and the trunk to the partitions' clock pins are SLVT
 (``BUFx12_ASAP7_75t_SL`` and ``BUFx16f_ASAP7_75t_SL``). Its port buffer, the
 branch buffer before each partition's pin and the stages that only delay are
-LVT (``BUFx12_ASAP7_75t_L``). The partition's tree is LVT
+LVT (``BUFx12_ASAP7_75t_L``). The ``pclk`` tree is SLVT
+(``BUFx12_ASAP7_75t_SL``). The partition's tree is LVT
 (``BUFx12_ASAP7_75t_L``). The reason is given in the specification
 (Dovecote-HXE specification, section Physical targets).
 

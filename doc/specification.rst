@@ -352,7 +352,8 @@ Dovecote-HXE power grid).
   The top's tree and the trunk to the partitions are SLVT
   (``BUFx12_ASAP7_75t_SL`` and ``BUFx16f_ASAP7_75t_SL``), and its port
   buffer, the branch buffer before each partition's pin and its delay stages
-  are LVT (``BUFx12_ASAP7_75t_L``). The 5% OCV derate of a path grows with
+  are LVT (``BUFx12_ASAP7_75t_L``). The top's ``pclk`` tree is SLVT
+  (``BUFx12_ASAP7_75t_SL``). The 5% OCV derate of a path grows with
   the insertion delay of its clocks, and SLVT buffers give the top's long
   tree less insertion delay. The SLVT share stays well within the limit.
 - The partition outline is a rectangle at 53% utilization (standard cells,

@@ -57,9 +57,9 @@ for {set face 0} {$face < 6} {incr face} {
 
 # ARRIVALS
 # Each bit's arrival at its first stage, less that stage's clock arrival, latest and earliest.
-proc arrival {pin kind} {
+proc arrival {pin kind {edges {rise fall}}} {
   set values {}
-  foreach edge {rise fall} {
+  foreach edge $edges {
     set value [get_property $pin arrival_${kind}_$edge]
     if {![string is double -strict $value] || abs($value) > 1e6} {
       puts "FAIL no $kind $edge arrival at [get_full_name $pin]: $value"
@@ -67,10 +67,15 @@ proc arrival {pin kind} {
     }
     lappend values $value
   }
-  return [expr {$kind eq "max" ? max([lindex $values 0], [lindex $values 1]) : min([lindex $values 0], [lindex $values 1])}]
+  return [expr {$kind eq "max" ? [tcl::mathfunc::max {*}$values] : [tcl::mathfunc::min {*}$values]}]
 }
 
 proc stage_pins {cell} {
+  # ASAP7's DFFH flops take the rising edge (DFFL the falling one).
+  if {![string match DFFH* [get_property $cell ref_name]]} {
+    puts "FAIL [get_full_name $cell] is a [get_property $cell ref_name], not a rising-edge DFFH flop"
+    exit 1
+  }
   set data [get_pins -of_objects $cell -filter "direction == input && name != CLK"]
   set clock [get_pins -of_objects $cell -filter "name == CLK"]
   if {[llength $data] != 1 || [llength $clock] != 1} {
@@ -84,8 +89,10 @@ set late {}
 set early {}
 dict for {bit cell} $stages {
   lassign [stage_pins $cell] data clock
-  dict set late $bit [expr {[arrival $data max] - [arrival $clock min]}]
-  dict set early $bit [expr {[arrival $data min] - [arrival $clock max]}]
+  # The first stages take the rising edge: the clock pin's fall arrival is pclk's falling edge, half a
+  # period later, and must not stand for the capture.
+  dict set late $bit [expr {[arrival $data max] - [arrival $clock min rise]}]
+  dict set early $bit [expr {[arrival $data min] - [arrival $clock max rise]}]
 }
 
 # ORDERED PAIRS
