@@ -446,6 +446,28 @@ only when the force is applied. Copies of ``func.sdc`` without the status
 line's ``-to`` and with ``set_units -time ns`` both ended with FAIL and exit
 status 1.
 
+Crossing arrivals on the layout
+-------------------------------
+
+``make check-crossing-order`` (``scripts/check_crossing_order.tcl``) carries
+the bench's assumption to a routed top. At each corner, with the top's
+``func`` SDC and its parasitics, it takes every status bit's and the
+acknowledge's latest and earliest arrival at its first stage, less that
+stage's rising-edge clock arrival, and for each ordered pair (DONE before
+BUSY, each FAIL before DONE, BUSY, REJECTED and BIST_STATUS.BUSY before the
+acknowledge) the lead's latest less the lag's earliest. That difference must
+not exceed the bound that it reads from ``func.sdc`` plus ``CHECK_SPREAD``
+(200 ps), the 700 ps over which the bench proves the orders. It fails when a
+first stage is missing, is not a rising-edge flop, or has no arrival.
+
+Its first run, on top-20's routed database before the ECO, read every pair
+about 5,000 ps apart: it had taken the clock pin's later arrival over both
+edges, and the falling one is pclk's falling edge. With the rising edge
+alone (c662608) the same database read at most 135.5 ps (SS,
+``bist_fail[1]`` before ``bist_done``), 100.6 ps (TT) and 81.6 ps (FF). With
+``CHECK_SPREAD=-400`` (a limit of 100 ps) it ended with FAIL and exit status
+1 at SS.
+
 Not checked
 -----------
 
