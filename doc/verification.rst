@@ -467,6 +467,8 @@ alone (c662608) the same database read at most 135.5 ps (SS,
 ``bist_fail[1]`` before ``bist_done``), 100.6 ps (TT) and 81.6 ps (FF). With
 ``CHECK_SPREAD=-400`` (a limit of 100 ps) it ended with FAIL and exit status
 1 at SS.
+On top-20's final database (after its ECO) it passed at every corner, at
+most 135.8 ps (SS), 100.8 ps (TT) and 81.8 ps (FF) apart.
 
 Not checked
 -----------

@@ -46,7 +46,7 @@ release  routed, links      +9.3       0         -6.3      0         0      not 
 rel-eco1 ECO round 1        +9.0       0         -6.5      0         0      not read   not read
 rel-eco2 ECO round 2        +6.5       0         +0.2      0         1,979  not read   not read
 face-10  routed, GDS        +144.3     0         +7.6      0         0      not read   23,556
-top-20   routed, links      +5.5       0         +6.4      0         0      not read   not read
+top-20   ECO, fill, GDS     +10.5      0         -0.3      0         14     8,248      59,723
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -231,9 +231,10 @@ top-20   routed, links      +5.5       0         +6.4      0         0      not 
   session of its own and retried DRT-1231 once (682be0d). Slack is
   sign-off's. See ``face10_top20.rst``.
 - top-20: the top with the APB first-access and status-order repairs
-  (b41bde1) on face-10's views, in the release clone, routed to no
-  violation and through the links stage; slack is the hold stage's. See
-  ``face10_top20.rst``.
+  (b41bde1) on face-10's views, in the release clone, through two ECO
+  rounds, fill and GDS. Slack is sign-off's; DRC counts the kit deck's
+  markers in sign-off's drawn windows; area is sign-off's cell area of the
+  top's own cells (the partitions left out). See ``face10_top20.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

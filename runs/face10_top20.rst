@@ -49,7 +49,7 @@ and, on 7efdad5, with sign-off's bench check (16 of 16 items). The CI run on
 45c6f75 passed every step, sign-off's function groups of both levels
 included. ``make check-crossing-order`` (the arrivals at the synchronizers'
 first stages on the final top, against the 700 ps that the status-order
-bench allows) has not run, because no top of this RTL is finished.
+bench allows) ran on top-20; see below.
 
 Partition (face-10)
 -------------------
@@ -148,10 +148,100 @@ Face-10's whole sign-off run (``signoff run -j 4 --record signoff/hxe_face.toml`
 with 4,320 exchange cycles (fold 2,720) and 23.17 mW in the window; its figures are in
 ``runs/signoff.csv``. A first run on the clone at b41bde1 failed the bench, gatesim, coverage,
 mutants, power and ir checks, because that checkout had the new RTL and the bench's old pready
-expectation (every run stopped on "pready low outside reset"). Face-10's own checks have not run.
+expectation (every run stopped on "pready low outside reset"). Face-10's own checks, on the release clone at 0863cad::
 
-Top-20's ECO round 1 began from the links database at setup -3.1 ps, hold -5.7 ps and 97 slew pins
-(flow view), placed 41 hold cells, changed 574 nets and unrouted 4,698; its route in a session of its
-own stopped on DRT-1231 at ``u_sequencer.u_tag_queue.g_entry[2].entry_value[1]$_DFF_P_/D`` and its
-retry, with 115 nets beside it unrouted, was stopped unfinished at the session's end. No ECO result
-of top-20 exists.
+    PASS scan shift through 6 chains of hxe_face (build/hxe_face/final/final.odb)
+    PASS floorplan and scan targets on final.odb
+    utilization 53.18%, window 51.0 to 55.0%
+    PASS slow: lowest ratio 0.872 is not below the derate 0.86
+
+(``make -k -f scripts/checks.mk check-scan check-floorplan-final check-utilization check-view-early``;
+the view-early check passed at all three corners, the slow one shown.)
+
+Top-20's ECO (``make TOP_THREADS=11 build/hxe_top/7_final.odb``, release clone at 0863cad with the
+flow as at b41bde1, from the links database) ran its two rounds and the fill from 03:12 to 06:17::
+
+    ECO setup -3.1 ps, hold -5.7 ps, 97 slew and 0 capacitance violations
+    ECO round 1
+    ECO 41 hold cells
+    ECO 574 nets changed; 4698 nets lose their wires with their neighbours'
+    ECO_ROUTE failed: DRT-1231
+    ECO DRT-1231 at u_sequencer.u_tag_queue.g_entry\[2\].entry_value\[1\]$_DFF_P_/D: 115 nets beside it routed again (try 2)
+    ECO 0 routing violations after the round's route
+    ECO setup 10.2 ps, hold -0.9 ps, 0 slew and 0 capacitance violations
+    ECO round 2
+    ECO 11 hold cells
+    ECO 60 nets changed; 574 nets lose their wires with their neighbours'
+    ECO 0 routing violations after the round's route
+    ECO setup 10.5 ps, hold -0.3 ps, 0 slew and 0 capacitance violations
+
+(flow view: the partitions' views with the early derate, both corners loaded). The first round's
+route stopped on DRT-1231 at the same pin and after the same two passes (12,056 and 1,139
+violations) as in the earlier session, so the fault is deterministic; the retry routed to 0
+violations in five passes (62 minutes, beside a CI trial). The second round's route took 45
+minutes. ``make top-final top-gds`` then took a minute.
+
+
+Top-20's sign-off
+~~~~~~~~~~~~~~~~~
+
+The whole run (``signoff run -j 11 --record signoff/hxe_top.toml``, release clone at 71465c9, 06:18 to
+07:27) ended::
+
+    SIGNOFF FAIL hxe_top (not signed off): 26 passed; failed: drc, electrical; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============== ====== =========================================================================
+check           result figure or miss
+=============== ====== =========================================================================
+slack           open   setup +10.5 ps (SS); hold -0.27 ps at FF in func and shift, 1 endpoint:
+                       ``u_grid_port.g_buffer[8].entry_value[32]/QN`` to
+                       ``g_buffer[9].entry_value[32]/SI``
+electrical      FAIL   slew, capacitance and port buffers met; the two slew rows of the pending
+                       list (top-17's) had nothing under them: "remove the row"
+drc             FAIL   V1.M1.EN.1, 14 markers in 320 of 1,598 windows
+power, ir       PASS   166.8 mW; VDD 0.647%, VSS 0.558% against 1.6%
+routing         PASS   0 opens, shorts and rule violations, 0 nets above M7
+rtl, equiv      PASS   6 and 6 items (final netlist against the RTL and the synthesised netlist)
+gatesim, bench  PASS   24 and 16 items; exchange 4,320 cycles
+mutants         PASS   survivors 22, 24 and 96, listed in the verification notes
+=============== ====== =========================================================================
+
+Its figures are in ``runs/signoff.csv``. The pending rows then became the two hold items and the drc
+rule (``signoff/pending``); ``signoff run -j 4 signoff/hxe_top.toml --only slack,electrical`` on a
+checkout with the hold rows and the same build read electrical PASS (13 of 13) and slack OPEN on
+exactly those two rows. The drc row was not yet present in either run.
+
+The DRC markers: 13 lie at the lower end of the SE pin of an ICGx2_ASAP7_75t_L clock gate in MX
+orientation (the pin's M1 starts 1 nm below the via), in ``u_grid_port``'s entry and skid gates and
+``u_sequencer.u_tag_queue``'s entry gates; one lies on an AND2x4_ASAP7_75t_SL at (298.70, 138.66).
+Which stage's route drew them was not traced, and top-17's run drew other windows, so whether it had
+them is unknown.
+
+Control-input hold at the top, before and after the partition's credit was removed: on top-17 with
+the derated views the first top hold miss was ``u_exchange_ctrl.bist_start`` into
+``u_face_zn/bist_start`` at -2.5 ps. On top-20's final database at FF in func (a probe in the flow's
+session: the top's SDC, the partitions' fast views, the final SPEF), the worst hold into the
+partitions' pins is::
+
+    control inputs (ctl_*, bist_start, rst_n), 72 pins: +19.45 ps at u_face_yp/ctl_received
+    tap inputs (dsp_*, fwd_*), 3,360 pins:                +7.27 ps at u_face_zp/fwd_data[225]
+    result outputs into the merge taps (sum_*), 1,626 pins: +11.81 ps at u_face_xn/sum_data[44]
+
+and ``u_face_zn/bist_start`` reads +33.5 ps. Hold cells: top-20's hold stage placed 1,444, its ECO
+rounds 41 and 11.
+
+Top-20's own checks (release clone at 71465c9, ``make -f scripts/checks.mk TARGET``):
+
+======================= ====== ====== ==================================================================
+check                   result time   figure
+======================= ====== ====== ==================================================================
+check-crossing-order    PASS   157 s  worst 135.8 ps (SS), 100.8 (TT), 81.8 (FF) against 700 ps
+check-slvt              PASS   11 s   top 4.68% (2,795 of 59,723 cells), partition 1.15%
+check-channels          PASS   77 s   8.88 um at most between partitions, 1.08 um to the spine
+check-scan-top          PASS   47 min 44 chains, partition chains included, 0 mismatches
+check-flat-timing       FAIL   9 min  hold -0.3 ps at FF in func, same endpoint as sign-off's;
+                                      setup +10.5 ps (SS); shift +1.6 ps hold at FF
+check-bist              PASS   5 min  24 macros, BIST_STATUS 0x2; with a stuck cell in yn 0x802
+check-xprop             PASS   5 min  RTL, partition netlist and gates
+check-ir                none   --     started at 07:29, not finished at 08:00; no figure
+======================= ====== ====== ==================================================================
