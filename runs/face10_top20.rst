@@ -243,5 +243,6 @@ check-flat-timing       FAIL   9 min  hold -0.3 ps at FF in func, same endpoint 
                                       setup +10.5 ps (SS); shift +1.6 ps hold at FF
 check-bist              PASS   5 min  24 macros, BIST_STATUS 0x2; with a stuck cell in yn 0x802
 check-xprop             PASS   5 min  RTL, partition netlist and gates
-check-ir                none   --     started at 07:29, not finished at 08:00; no figure
+check-ir                PASS   27 min VDD 1.55%, VSS 1.37% at 1.25 times peak against 3% (top 1.18% and
+                                      1.03%, partition 0.36% and 0.34%)
 ======================= ====== ====== ==================================================================
