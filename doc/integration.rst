@@ -325,8 +325,9 @@ One command runs March C- on all 24 slab macros at once:
    pending or while the core is in reset ends in ``pslverr``.
 2. Write 1 to BIST_CTRL (0x00C). The write completes at once, and the command
    reaches the core about 2 pclk and 4 clk cycles later.
-3. Poll BIST_STATUS until DONE (bit 1) is set. BUSY (bit 0) is high
-   meanwhile. The BIST takes about 2,600 clk cycles.
+3. Read STATUS until CMD_PENDING is low. BIST_STATUS then shows this BIST:
+   poll it until DONE (bit 1) is set. BUSY (bit 0) is high meanwhile. The
+   BIST takes about 2,600 clk cycles.
 4. Take FAIL (bits 13:8) from the read that showed DONE, one bit a face in the
    order xp, xn, yp, yn, zp, zn.
 
