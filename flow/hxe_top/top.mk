@@ -166,10 +166,22 @@ $(TOP_BUILD)/7_final.odb: $(TOP_BUILD)/7_eco_2.odb $(call stamps,$(TOP_FLOW)/eco
 # The final netlist leaves out taps and fillers, which have no function.
 top-final: $(TOP_BUILD)/final/final.odb $(TOP_BUILD)/final/hxe_top.v $(TOP_BUILD)/final/hxe_top.spef
 
-$(TOP_BUILD)/final/final.odb: $(TOP_BUILD)/7_final.odb
+# Metal-only ECO on the filled database: threshold swaps for the last hold misses (eco_swap.tcl), then
+# M1 patches where a V1 cut lies 1 nm from the end of a pin bar (via_enclosure.py).
+$(TOP_BUILD)/7_swap.odb: $(TOP_BUILD)/7_final.odb $(TOP_BUILD)/7_eco_2.odb $(call stamps,$(TOP_FLOW)/eco_swap.tcl) \
+    $(call stamps,$(TOP_FLOW)/func.sdc) $(HXE_FACE_VIEWS)/hxe_face_slow.lib $(HXE_FACE_VIEWS)/hxe_face_fast.lib
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco_swap.tcl > $(TOP_BUILD)/logs/7_swap.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/7_swap.log; exit 1; }
+
+$(TOP_BUILD)/7_vias.odb: $(TOP_BUILD)/7_swap.odb $(call stamps,$(TOP_FLOW)/via_enclosure.py)
+	VIA_IN=$< VIA_OUT=$@ VIA_DEF=$(TOP_BUILD)/7_vias.def VIA_REPORT=$(TOP_BUILD)/reports/7_vias.txt \
+	  openroad -python -no_init -threads $(TOP_THREADS) $(TOP_FLOW)/via_enclosure.py > $(TOP_BUILD)/logs/7_vias.log 2>&1 \
+	  || { rm -f $@; tail -20 $(TOP_BUILD)/logs/7_vias.log; exit 1; }
+
+$(TOP_BUILD)/final/final.odb: $(TOP_BUILD)/7_vias.odb
 	mkdir -p $(TOP_BUILD)/final
-	cp $(TOP_BUILD)/7_final.odb $@
-	cp $(TOP_BUILD)/7_final.def $(TOP_BUILD)/final/final.def
+	cp $(TOP_BUILD)/7_vias.odb $@
+	cp $(TOP_BUILD)/7_vias.def $(TOP_BUILD)/final/final.def
 
 $(TOP_BUILD)/final/hxe_top.v: $(TOP_BUILD)/final/final.odb $(call stamps,scripts/write_netlist.tcl)
 	CHECK_ODB=$< CHECK_NETLIST=$@ openroad -no_init -exit scripts/write_netlist.tcl > $(TOP_BUILD)/logs/8_netlist.log 2>&1 \
