@@ -246,3 +246,136 @@ check-xprop             PASS   5 min  RTL, partition netlist and gates
 check-ir                PASS   27 min VDD 1.55%, VSS 1.37% at 1.25 times peak against 3% (top 1.18% and
                                       1.03%, partition 0.36% and 0.34%)
 ======================= ====== ====== ==================================================================
+
+
+Top-20's metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two stages follow the fill, neither of which routes (release clone at f4c0538,
+``make top-final top-gds``, 11:03 to 11:16, the two stages about 3 minutes).
+
+**Threshold swap** (``flow/hxe_top/eco_swap.tcl``). The one hold miss was a
+scan link whose capture clock runs through ``g_buffer[9]``'s entry gate, 73 ps
+after the launch clock through ``g_buffer[8]``'s (both ICGx2_ASAP7_75t_L). The
+gate moves to ICGx2_ASAP7_75t_SL, whose LEF macro differs from the LVT one
+only in its implant layers, so nothing moves and the second round's
+parasitics stay valid. A trial in the flow's session first tried the other
+swaps of the same layout: the capture register to SLVT (-1.41 ps), an SDFHx2
+there (-0.86 ps, not the same layout), and each of the three hold buffers on
+the path to SLVT (-1.38 to -1.79 ps). The stage's log::
+
+    SWAP before: setup 10.54 ps, hold -0.27 ps
+    SWAP u_grid_port.g_buffer\[9\].u_gate.u_cell ICGx2_ASAP7_75t_L -> ICGx2_ASAP7_75t_SL
+    SWAP after: setup 10.54 ps, hold 1.24 ps
+
+The pin itself reads +1.29 ps; the worst hold is now ``u_corner_queue.fwd_data[510]/SI`` at 1.24 ps,
+which the swap does not touch. The worst hold from the 270 registers behind the gate went from 6.59
+to 5.24 ps, and setup into them stays above 561 ps.
+
+**V1 end enclosure** (``flow/hxe_top/via_enclosure.py``). The 14 markers of
+V1.M1.EN.1 were traced:
+
+- Each is a one-cut M1-M2 via, ``via1_2_19_18_1_1_36_36``, whose M1 is the
+  cut itself (enclosure 0), placed on an 18 nm pin bar 1 nm from the bar's
+  end. The deck asks for 2 nm on two opposite sides, which on a bar as wide
+  as the cut only its two ends can give. The technology LEF asks for none,
+  so the router sees no violation.
+- That via is a block via that the link stage's grid makes
+  (``add_pdn_connect -grid links -layers {M1 M2}`` in ``links.tcl``):
+  ``6_route.odb`` holds 10 via definitions and none of this name,
+  ``6_1_links.odb`` 55 with it. The main route's 148,388 V1 cuts use none of
+  it and none lies short on a pin bar; the ECO rounds' routes, which run
+  after the link stage, took it for pin access. Cuts short on a pin bar, by
+  the stage's own reading: 0 in ``6_route.odb``, 18 in ``7_eco_1.odb``, 26
+  in ``7_eco_2.odb``.
+- The 26: 18 SE pins of ICGx2 clock gates, 4 A pins of XOR2x2, 3 B pins of
+  XNOR2x2 and the B pin of one AND2x4. All 14 markers are among them. The
+  final GDS was read at three of the other 12 (XOR2x2 A pins), with the same
+  1 nm there.
+
+The stage reads every V1 cut of the signal nets with the M1 of the net's
+pins (from the cells' LEF) and of its wire, and where a cut lies inside a pin
+bar as wide as itself with one end short by 1 nm, it adds an M1 RECT to the
+net's wire that lengthens the bar to 5 nm past the cut. The bar keeps its
+width. A patch that would come within 18 nm of other M1 is refused, as is any
+other kind of short enclosure on a pin bar; a refusal stops the stage. It then
+reads each patched cut again with its patch, and counts the DEF's M1 RECTs::
+
+    VIA 154888 V1 cuts on M1 read; 26 with a short end on a pin bar, 0 refused
+    VIA 26 patches written, 26 in the DEF
+
+In the new GDS the first marker's bar (SE of ``u_grid_port.g_skid[1].u_gate``)
+starts 5 nm below the cut (klayout, M1 and V1 around (84.807, 171.531)). On a
+bad input, a copy of the stage with the patch's length set to 1 nm stopped
+with status 1::
+
+    VIA ERROR _59772_/A (XOR2x2_ASAP7_75t_L, MX) cut (220.824, 165.618) on _00111_ still short after its patch: {'down': 1, 'up': 6, 'left': 0, 'right': 0}
+
+Limits of this stage, written down: it reads M1 from the LEF, not from the
+cells' layout. 5,725 other V1 cuts of the ECO routes sit on M1 that the LEF
+pins do not describe whole (the layout's M1 there is larger, as at
+``_53794_/B``), and the stage does not judge them; none of them was among
+sign-off's markers in either run (320 drawn windows of 1,598 each). The ECO rounds' router still has the link
+grid's via to use; a later ECO round's route would need this stage again,
+which the flow gives it, since the stage runs after every fill.
+
+Sign-off after the metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run (``signoff run -j 11 --record signoff/hxe_top.toml``, release clone at f4c0538 with
+the three pending rows still in, 11:16 to 12:27)::
+
+    FAIL  slack        33 of 35 items passed, 2353 s
+    FAIL  drc          3 of 4 items passed, 3791 s
+            fail pending/rule/V1.M1.EN.1: nothing fails under the pending row hxe_top:drc:rule/V1.M1.EN.1: remove the row
+    SIGNOFF FAIL hxe_top (not signed off): 27 passed; failed: drc, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed. The two slack failures are the pending hold rows, with nothing under them
+(``--only slack -v`` on the same build)::
+
+    pass hold/func/FF: 0.000121 ns (at least 0), scan_in[37] to u_dispatch.tap_data[0][754]$_DFF_P_/SI
+    fail pending/hold/func/FF: nothing fails under the pending row hxe_top:slack:hold/func/FF: remove the row
+    fail pending/hold/shift/FF: nothing fails under the pending row hxe_top:slack:hold/shift/FF: remove the row
+
+The drc check ran the deck on 320 of 1,598 windows again and judged no marker. The three
+rows are removed. With an empty pending list, ``signoff run -j 6 signoff/hxe_top.toml --only
+slack,electrical`` on the same build reads::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        33 of 33 items passed
+    SIGNOFF PARTIAL hxe_top (not signed off): 2 passed; not run: lock, design, ... The drc check has not been run again with the empty list, so the top's
+``SIGNOFF PASS`` has not been printed by a whole run.
+
+================================= ================== ==================
+figure (sign-off)                 first run (71465c9) second run (f4c0538)
+================================= ================== ==================
+setup, SS, func                   +10.5 ps           +8.2 ps
+hold, FF, func and shift          -0.27 ps           +0.12 ps
+V1.M1.EN.1 markers                14                 0
+power in the window               166.76 mW          166.76 mW
+================================= ================== ==================
+
+Setup moved from +10.5 to +8.2 ps on the input ``grid_wr_ready`` to ``u_grid_port.grid_wr_data``,
+and the worst hold is now an input too (``scan_in[37]``, +0.12 ps). Port budgets count from the mean
+clock arrival at the registers, which the faster gate moved, and no register's own path got worse.
+This was read from the two runs' figures and not traced further.
+
+Own checks on the same build (``FLAT_JOBS=1 make -f scripts/checks.mk TARGET``, beside the run):
+
+======================= ====== ====== ==================================================================
+check                   result time   figure
+======================= ====== ====== ==================================================================
+check-flat-timing       PASS   8 min  setup +8.2 ps (SS); hold +0.1 ps (FF, func), +1.6 ps (FF, shift)
+check-slvt              PASS   12 s   top 4.68% (2,796 of 59,723 cells)
+check-crossing-order    PASS   121 s  worst 81.8 ps at FF against 700 ps
+check-channels          PASS   63 s   as before
+check-bist              PASS   5 min  BIST_STATUS 0x2; with a stuck cell in yn 0x802
+check-xprop             PASS   5 min
+check-scan-top          PASS   41 min 44 chains, 0 mismatches
+check-ir                PASS   24 min VDD 1.55%, VSS 1.37% at 1.25 times peak against 3%
+======================= ====== ====== ==================================================================
+
+The partition's release run (``signoff run -j 3 --release signoff/hxe_face.toml``, same clone,
+face-10 unchanged) ended ``SIGNOFF PASS hxe_face: 29 passed`` with the record check passing (19 of
+19 figures). ``make handoff`` wrote both levels' views from this build (face-10 with run name and
+commit 682be0d, top-20 with f4c0538), in ``build/handoff`` of the release clone, not committed.

@@ -26,11 +26,11 @@ hxe_top,core_area_um2,153047
 hxe_top,die_area_um2,153047
 hxe_top,excepted_endpoints,108
 hxe_top,exceptions,23
-hxe_top,hold_slack_ns,-0.00027
+hxe_top,hold_slack_ns,0.000121
 hxe_top,max_delays_ns,1.5
 hxe_top,period_ns,1
 hxe_top,power_mw,166.761
-hxe_top,setup_slack_ns,0.010535
+hxe_top,setup_slack_ns,0.008168
 hxe_top,synth_cells,38308
 hxe_top,timed_endpoints,57578
 hxe_top,wire_length_um,825301
