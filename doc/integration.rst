@@ -490,7 +490,11 @@ top-17, except where a line names top-14n.
   ``build/handoff_17`` was written before it. Only R0 has been built. The memory has no
   layout, and its Liberty is typical only, derated 10% at every corner
   instead.
-- **Hand-off on the current databases.** ``make handoff`` ran with its
+- **Hand-off of face-10 and top-20.** ``make handoff`` ran on both final
+  databases of the release clone (run record "Face-10 and top-20"). Other
+  figures in these notes still come from face-9b and top-17 where a line
+  says so.
+- **Hand-off on the earlier databases.** ``make handoff`` ran with its
   inputs pointed at face-9b (with the models of ``build/face9m/views``) and
   top-17 (``build/handoff_17``). The manifests give face-9b's commit
   (c3eded0) for its copied files, although its timing models were written

@@ -47,6 +47,7 @@ rel-eco1 ECO round 1        +9.0       0         -6.5      0         0      not 
 rel-eco2 ECO round 2        +6.5       0         +0.2      0         1,979  not read   not read
 face-10  routed, GDS        +144.3     0         +7.6      0         0      not read   23,556
 top-20   ECO, fill, GDS     +10.5      0         -0.3      0         14     8,248      59,723
+top-20b  metal ECO, GDS     +8.2       0         +0.1      0         0      8,248      59,723
 ======== ================== ========== ========= ========= ========= ====== ========== =======
 
 - face-1: first synthesis (face RTL at 4dd3b2f) and global placement.
@@ -235,6 +236,9 @@ top-20   ECO, fill, GDS     +10.5      0         -0.3      0         14     8,24
   rounds, fill and GDS. Slack is sign-off's; DRC counts the kit deck's
   markers in sign-off's drawn windows; area is sign-off's cell area of the
   top's own cells (the partitions left out). See ``face10_top20.rst``.
+- top-20b: top-20 after the metal-only ECO at f4c0538 (one clock gate to
+  SLVT, 26 M1 patches on pin bars). Slack and DRC from its sign-off run.
+  See ``face10_top20.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3
