@@ -234,10 +234,9 @@ own send-order tables against the vectors before it relies on them.
 Results
 -------
 
-On the RTL of 7efdad5, with the bench as changed for the first-access runs,
-every run passes. The figures of workload, stalls and reset_apb moved by up to 20 cycles with
-the mend, because BUSY now falls a cycle after DONE and the polling then sees
-the end one read later. Stalls' unfold then meets other stall patterns.
+Every run passes on the current RTL and bench. The figures below are those
+of the bench check in top-20b's whole sign-off run (clone at f4c0538, whose
+RTL and bench are those of HEAD).
 
 ========================== ====================================================================
 run                        figures and notes
@@ -252,11 +251,8 @@ neighbors                  fold 3,960, unfold 2,420 cycles
 reset_core                 start taken on the second write after each reset
 reset_apb                  fold 2,710, unfold with yp disabled 1,550 cycles
 first_access_core_reset    every START and BIST START gets ``pslverr``, every STATUS read 0x10,
-                           nothing runs. On e3fa34f it failed with 6 errors: each command
-                           completed without ``pslverr``, and the first STATUS read returned
-                           0x00
-first_access_core_running  fold 2,720 cycles, BIST DONE with no FAIL after 2,620 cycles. It
-                           passes on e3fa34f too (fold 2,700 cycles)
+                           nothing runs
+first_access_core_running  fold 2,720 cycles, BIST DONE with no FAIL after 2,620 cycles
 resets                     every command survives an APB reset alone, none a core reset
 bist                       DONE with no FAIL 2,620 cycles after the command
 registers                  fold with FACE_ENABLE cleared mid-exchange: 2,718 cycles
@@ -264,34 +260,30 @@ disabled                   fold without xp or zn 2,660, unfold without yp 1,560 
 ========================== ====================================================================
 
 Sign-off's coverage and mutant checks of the bench, at the top and for the
-face (instance ``dut.u_face_xp``), were last run before the mend and the
-first-access runs:
+face (instance ``dut.u_face_xp``), on top-20b's whole sign-off run and
+face-10's release run (both on the clone at f4c0538):
 
 ========== ============================= =============================
-check      hxe_top                       hxe_face
+check      hxe_top (top-20b)             hxe_face (face-10)
 ========== ============================= =============================
-coverage   99.0% of lines, 98.7% of      99.2% of lines, 99.2% of
-           branches                      branches
+coverage   99.1% of lines (843 of 851),  99.2% of lines (249 of 251),
+           98.8% of branches (409 of     99.2% of branches (132 of
+           414)                          133)
 mutants    28 of 30, control 19 of 20    28 of 30, control 18 of 20
 ========== ============================= =============================
 
 Coverage runs in CI at both levels. The partition's two missed lines and one
-missed branch are in ``rtl/hxe_bist.sv``. In gate simulation (the partition's
-synthesized and final netlists inside the top's RTL) every run passes from
-three random starts and from all ones, since the bench gives the resets a
-falling edge 50 ps after time 0 (a reset held low from time 0 gave a random
-start no edge to act on).
+missed branch are in ``rtl/hxe_bist.sv``. The surviving mutants of these runs
+(top 22, 24 and 96; face 7, 17, 95 and 109) are discussed under Mutants.
 
-At the top (top-9's synthesized and final netlists, the partitions as RTL)
-every gate simulation run stops at the first clock edges from each random
-start, on the partition assertion ``forward_in_block``. The partition's
-assertions stand down on its reset register, which still holds its random
-start at that edge. The assertions now also stand down while ``rst_n`` is
-low (950c5f4), and the check then passes all 24 items from every start. Run
-bist on the final netlist ends with BIST_STATUS 0x2 (done, no fail) 2,620
-cycles after its command. The partition's layout must be rebuilt for the
-change, because the assertions reach its synthesis
-(``runs/top_signoff_whole.rst``).
+Gate simulation in the same two runs passes all 24 items at each level (12
+bench runs on the synthesized netlist and 12 on the final one), each from
+three random starts and from all ones: at the partition, face-10's netlists
+inside the top's RTL; at the top, top-20b's netlists with the partitions as
+RTL. The bench gives the resets a falling edge 50 ps after time 0, and the
+partition's assertions stand down while ``rst_n`` is low. Run bist on the
+final netlists ends with BIST_STATUS 0x2 (done, no fail) 2,620 cycles after
+its command.
 
 Observations that no rule decides:
 
@@ -417,29 +409,27 @@ Every read is checked:
 The run also counts the pclk edges at which the first stages held a pair out
 of order, whether or not a read saw it.
 
-Results, with the RTL before the mend (e3fa34f) and after it (7efdad5), each
-with the bound of its own SDC and with the other's:
+Results on the RTL of d86aa35, with the bound of ``func.sdc`` and with a copy
+of it bounded at 1,000 ps, which shows what the check catches:
 
-========= ======= ====== ============================================= ===========
-RTL       bound   result reads out of order                             pclk edges
-========= ======= ====== ============================================= ===========
-e3fa34f   1000 ps FAIL   72 BUSY low without DONE, 4 DONE without FAIL 152
-e3fa34f   500 ps  FAIL   42 BUSY low without DONE                      84
-7efdad5   1000 ps FAIL   12 BUSY low without DONE, 4 DONE without FAIL 32
-7efdad5   500 ps  PASS   none                                          0
-========= ======= ====== ============================================= ===========
+======= ====== ============================================= ===========
+bound   result reads out of order                             pclk edges
+======= ====== ============================================= ===========
+500 ps  PASS   none                                          0
+1000 ps FAIL   12 BUSY low without DONE, 4 DONE without FAIL 32
+======= ====== ============================================= ===========
 
-With the mend and a 1,000 ps bound the reversed reads lie where the lead of
+At a 1,000 ps bound the reversed reads lie where the lead of
 one cycle is less than the 1,200 ps that the bound and the spread allow (end
 placed 1.0125 to 1.1625 ns ahead of the pclk edge for the exchanges). A run
 takes about 10 s, of which the simulation takes under 1 s.
 
 The CMD_PENDING order cannot break at pclk 10 ns. The acknowledge reaches its
 first stage 4 to 5.2 ns after the pclk edge that toggled the request, and the
-next pclk edge comes 10 ns after that one. To see the check fail once, we ran
-with ``STATUS_ORDER_PLUSARGS=+pclk_ratio=5`` (pclk 5 ns, outside the
-specification): 200 reads showed CMD_PENDING low first at 1,000 ps on both
-RTLs, and none on 7efdad5 at 500 ps. The check that the forced acknowledge
+next pclk edge comes 10 ns after that one. To see the check fail once, it
+was run with ``STATUS_ORDER_PLUSARGS=+pclk_ratio=5`` (pclk 5 ns, outside the
+specification; at d86aa35): 200 reads showed CMD_PENDING low first at
+1,000 ps, and none at 500 ps. The check that the forced acknowledge
 follows its delayed copy failed on every pclk edge while the force was applied
 only once, at time 0, because Verilator reads the right-hand side of a force
 only when the force is applied. Copies of ``func.sdc`` without the status
@@ -460,15 +450,11 @@ not exceed the bound that it reads from ``func.sdc`` plus ``CHECK_SPREAD``
 (200 ps), the 700 ps over which the bench proves the orders. It fails when a
 first stage is missing, is not a rising-edge flop, or has no arrival.
 
-Its first run, on top-20's routed database before the ECO, read every pair
-about 5,000 ps apart: it had taken the clock pin's later arrival over both
-edges, and the falling one is pclk's falling edge. With the rising edge
-alone (c662608) the same database read at most 135.5 ps (SS,
-``bist_fail[1]`` before ``bist_done``), 100.6 ps (TT) and 81.6 ps (FF). With
-``CHECK_SPREAD=-400`` (a limit of 100 ps) it ended with FAIL and exit status
-1 at SS.
-On top-20's final database (after its ECO) it passed at every corner, at
-most 135.8 ps (SS), 100.8 ps (TT) and 81.8 ps (FF) apart.
+On top-20b's final database (clone at f4c0538) it passes at every corner,
+with pairs at most 135.8 ps (SS, ``bist_fail[1]`` before ``bist_done``),
+100.8 ps (TT) and 81.8 ps (FF) apart. With ``CHECK_SPREAD=-400`` (a limit of
+100 ps) it ends with FAIL and exit status 1 at SS (run at d86aa35 on the same
+database).
 
 Not checked
 -----------
