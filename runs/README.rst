@@ -237,8 +237,9 @@ top-20b  metal ECO, GDS     +8.2       0         +0.1      0         0      8,24
   markers in sign-off's drawn windows; area is sign-off's cell area of the
   top's own cells (the partitions left out). See ``face10_top20.rst``.
 - top-20b: top-20 after the metal-only ECO at f4c0538 (one clock gate to
-  SLVT, 26 M1 patches on pin bars). Slack and DRC from its sign-off run.
-  See ``face10_top20.rst``.
+  SLVT, 26 M1 patches on pin bars). Slack and DRC from its sign-off run;
+  with the empty pending list its release run (d86aa35) gives ``SIGNOFF
+  PASS``. See ``face10_top20.rst``.
 
 Top areas include the six partitions (108,783 um2 up to top-7). The top's hold figures
 have no clock tree and no hold repair behind them. A clean rebuild of top-3

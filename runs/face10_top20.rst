@@ -379,3 +379,23 @@ The partition's release run (``signoff run -j 3 --release signoff/hxe_face.toml`
 face-10 unchanged) ended ``SIGNOFF PASS hxe_face: 29 passed`` with the record check passing (19 of
 19 figures). ``make handoff`` wrote both levels' views from this build (face-10 with run name and
 commit 682be0d, top-20 with f4c0538), in ``build/handoff`` of the release clone, not committed.
+
+Top's release bars
+------------------
+
+With the empty pending list, ``signoff run -j 11 --release signoff/hxe_top.toml`` on the release
+clone at d86aa35 (top-20b's build, unchanged since f4c0538; 18:15 to 19:36 UTC, 81
+minutes) reads::
+
+    PASS  drc          3 of 3 items passed, 4471 s
+    PASS  slack        33 of 33 items passed, 3055 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... power_mw=166.76 period_ns=1 setup_slack_ns=0.008168 hold_slack_ns=0.000121 ...
+    SIGNOFF PASS hxe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The drc check drew the same 320 of 1,598 windows and judged no marker; the record check compared
+20 figures with ``runs/signoff.csv`` (from the second run's --record) and found each within its
+bound. The mutant survivors are 22, 24 and 96, as before. Together with the partition's release
+run, each level has printed ``SIGNOFF PASS`` under the release bars on the same build, and the
+own checks above passed on it. These were separate runs, not one ``make signoff`` from a clean
+checkout.
